@@ -59,9 +59,9 @@ Board time wrap               223 years      2^48 ticks
 -------------------
 
 A sensor sends 48-bit words as three 8b/10b symbols on each of its two lanes at
-once. Lane 0 carries bytes 5, 3 and 1 and lane 1 carries bytes 4, 2 and 0, byte
-5 being bits 47 to 40. Idle is K28.5 on both lanes, and the sensor sends at
-least one idle every 256 words. A word takes three symbols, 75 ns or three
+once. Lane 0 carries bytes 5, 3 and 1 and lane 1 carries bytes 4, 2 and 0,
+each lane in that order, byte 5 being bits 47 to 40. Idle is K28.5 on both
+lanes, and the sensor sends at least one idle every 256 words. A word takes three symbols, 75 ns or three
 ticks, on each lane. A link that carries only idles cannot be deskewed and
 stays untrained until its first data word, so a sensor that has no hits to
 send sends a status word (kind 1) at least once every 1,024 word times
@@ -294,7 +294,7 @@ The cluster record is laid out as follows.
 Word  Bits   Field
 ====  =====  ==================================================================
 0     31:30  type, 0
-0     29:27  sensor of the earliest hit
+0     29:27  sensor of the earliest cluster time, the lowest sensor on a tie
 0     26     reference lost
 0     25     late
 0     24     truncated
@@ -411,6 +411,9 @@ Bits   Field
 15:0   sequence number, per region, plus one for every new packet
 =====  ========================================================================
 
+A packet that an enable cancelled and a host reset then abandoned is not sent
+again, and its number is skipped.
+
 The ring's read pointer moves only when the bridge has handed a packet to the
 bridge chip in full, so a reset of either side resumes on a record boundary.
 A packet cut short by a reset is sent again whole with the same sequence
@@ -425,7 +428,7 @@ The host sends command packets. Word 0 holds the operation in bits 31:28
 A write has the data in word 1. Every command gets a reply packet between data
 packets: a header with type 2 in bits 31:28, the tag in bits 27:16, the status
 in bits 15:14 (0 done, 1 refused because the domain is in reset, 2 no answer,
-3 bad command) and 2 in bits 9:0, then the address and the data (read data, or
+3 bad command) and 2 in bits 9:0, then the address (bits 15:0, bits 31:16 zero) and the data (read data, or
 the written value). A register read is never queued behind more than one data
 packet.
 
@@ -610,9 +613,12 @@ SDRAM load                           144 MB/s written + 144 MB/s read = 288
                                      MB/s, 58% of raw against 70% assumed
 SDRAM with 256-word bursts           about 94% of raw, 470 MB/s, so the load
                                      is 61% of it
-Packet rate                          2,040 B every 9.6 us = 212 MB/s against
-                                     144, with the bridge taking a word in
-                                     every host cycle
+Packet rate                          2,040 B every 10.53 us = 194 MB/s
+                                     against 144, with the bridge taking a
+                                     word in every host cycle and a backlog
+                                     in region 0 only, and about 190 MB/s
+                                     (10.5 to 10.7 us) with backlogs in
+                                     both regions
 Region 0 stall time                  60 MiB / 144 MB/s = 0.44 s
 Bridge bandwidth                     100 MHz x 4 B = 400 MB/s against 144
 Carry at link peak, W = 1.6 us       13.33 Mhit/s x 8.256 us = 110 of 1,024

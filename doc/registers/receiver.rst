@@ -67,7 +67,8 @@ Each register is described below.
 * LINK_DOWN counts falls of TRAINED, for any cause.
 * BROKEN_WORDS counts words dropped after one or two pairs, because of a code
   or disparity error or an idle inside the word. Words lost while framing
-  waits for the next idle are not counted.
+  waits for the next idle are not counted. A word whose first pair has an
+  error is not counted.
 * FLUSHED_HITS counts hits that a reset of the word domain alone removed
   from the hit FIFO. The reset clears the register with the others, and the
   read side then discards the stored hits one every two cluster cycles, each

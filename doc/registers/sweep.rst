@@ -33,7 +33,8 @@ Offset  Name              Bits    Reset  Access  Domain   Description
 0x21    EDGE_CLUSTERS     31:0    0      RO/WC   cluster  clusters sent to the merger
 0x22    TRUNCATED         31:0    0      RO/WC   cluster  clusters closed with the truncated flag
 0x23    CARRY_OVERFLOWS   31:0    0      RO/WC   cluster  closes at which the carry overflowed
-0x24    CARRIED_MAX       31:0    0      RO/WC   cluster  most border hits carried by one close
+0x24    CARRIED_MAX       31:0    0      RO/WC   cluster  most border hits found at one close, also at
+                                                          a close whose carry overflowed
 0x25    LABELS_MAX        31:0    0      RO/WC   cluster  most labels used by one sweep
 0x26    SLICE_CYCLES      31:0    0      RO/WC   cluster  cycles of the last sweep, from its first beat
                                                           to the end of its close, without the base

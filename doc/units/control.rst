@@ -42,9 +42,10 @@ The sensor coarse counter advances on the rising edges of sensor_ref.
 
 On the board side, the bit held in the command register while board time
 equals t occupies one reference period at the pads, called period t, and the
-rising edge that starts it is called edge t. The output latency of the
-primitives is the same for every bit and is part of the path that the
-SYNC_DELAY register compensates (Section 2.5).
+rising edge that starts it is called edge t. Edge t leaves the pad one ts
+cycle after board time becomes t, which is the output latency of the ODDRX1F
+model. This latency is the same for every bit and is part of the path that
+the SYNC_DELAY register compensates (Section 2.5).
 
 2.2 Frame
 ---------

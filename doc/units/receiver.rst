@@ -221,12 +221,13 @@ received.
 8 Word Assembly
 ===============
 
-Lane 0 carries bytes 5, 3 and 1 and lane 1 bytes 4, 2 and 0 of a word. An idle
-pair frames the word that follows, and three data pairs complete it. A pair
-with a code or disparity error on either lane drops the word in progress and
-stops framing until the next idle. An idle that arrives after one or two pairs
-of a word also drops it. Both cases count as a broken word. Words whose kind is
-not 0 are counted and dropped.
+Lane 0 carries bytes 5, 3 and 1 and lane 1 bytes 4, 2 and 0 of a word, each
+lane in that order. An idle pair frames the word that follows, and three data
+pairs complete it. A pair with a code or disparity error on either lane drops
+the word in progress and stops framing until the next idle. An idle that
+arrives after one or two pairs of a word also drops it. Both cases count as a
+broken word, except an error in the first pair, which is not counted. Words
+whose kind is not 0 are counted and dropped.
 
 9 Time Extension and Hit FIFO
 =============================

@@ -184,11 +184,14 @@ the writer sends whole 256-word blocks, so the mix of reads and writes runs at
 about 94% of 500 MB/s, or 470 MB/s. The load is 144 MB/s
 written and 144 MB/s read, 288 MB/s in all, which is 61% of that.
 
-The read side also has a packet cycle. A packet is read into the host buffer
-(about 540 cycles, 4.3 us), drained by the bridge at up to one word per host
-cycle (511 words, 5.1 us), and its done returns in a few cycles. One packet of
-2,040 bytes every 9.6 us is 212 MB/s against the 144 MB/s needed. This figure
-assumes that the bridge takes a word in every cycle.
+The read side also has a packet cycle. The host buffer fills from the read
+FIFO at one word per host cycle and hands a packet to the bridge only when it
+holds the whole packet, so filling takes 511 host cycles (5.11 us) and
+draining another 511 (5.11 us), before the done returns and the next packet is
+formed. With the bridge taking a word in every host cycle and a backlog in
+region 0 only, full packets of 2,040 bytes start 10.53 us apart, which is
+194 MB/s against the 144 MB/s needed. With backlogs in both regions, which take
+turns, they start 10.5 to 10.7 us apart, about 190 MB/s.
 
 4 Regions
 =========
@@ -291,8 +294,9 @@ testbench.
    copy and is identical to it.
 3. The host drops a complete packet that is equal, word for word, to the
    previous complete packet of its region. A sequence number alone does not
-   identify a copy, because numbering restarts at 0 after an sdram reset and a
-   cancelled packet can reuse a number (test ``sdram_reset_seq0``). A packet
+   identify a copy, because numbering restarts at 0 after an sdram reset (test
+   ``sdram_reset_seq0``). A packet that an enable cancelled and a host reset
+   then abandoned is not sent again, and its number is skipped. A packet
    numbered 0 that is not a copy starts a new count.
 4. The sdram side ignores the done crossing while it sees the host reset, and
    its view of that reset is released three sdram cycles after the host reset

@@ -107,7 +107,7 @@ package wf_pkg;
 
   // Closed cluster with its moments, global coordinates
   typedef struct packed {
-    logic [2:0]          sensor;      // sensor of the earliest hit
+    logic [2:0]          sensor;      // sensor of the earliest cluster time
     logic [4:0]          flags;       // FLAG_* bit positions
     logic [SIZE_W-1:0]   size;
     logic [CHARGE_W-1:0] charge;
