@@ -21,6 +21,10 @@ all: ci
 
 -include flow/*.mk tests/*/*.mk
 
+# A recipe that fails removes its target, so that a configuration written by a
+# nextpnr run that then failed is never taken as up to date, nor packed.
+.DELETE_ON_ERROR:
+
 # ----------------------------------------------------------------------------
 # Lint
 # ----------------------------------------------------------------------------
@@ -66,12 +70,18 @@ define fit_check
 endef
 
 # One seed per folder; the release runs four side by side with make -j.
+SEED_PNR = nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --placer static \
+  --seed $* $(PNR_FLAGS) --report $(@D)/report.json --write $(@D)/routed.json \
+  --textcfg $@ --log $(@D)/nextpnr.log
+
+# Keep the command and exit status in nextpnr.status beside the log and the
+# report, because make -k runs on past a failing seed and forgets its status.
 $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(BUILD)/pnr/constraints.sha
 	mkdir -p $(@D)
+	rm -f $(@D)/nextpnr.status $(@D)/nextpnr.log $(@D)/report.json $(@D)/routed.json
 	$(fit_check)
-	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --placer static --seed $* \
-	  $(PNR_FLAGS) --report $(@D)/report.json --write $(@D)/routed.json \
-	  --textcfg $@ --log $(@D)/nextpnr.log
+	printf 'command %s\n' '$(SEED_PNR)' > $(@D)/nextpnr.status
+	$(SEED_PNR); status=$$?; echo "exit $$status" >> $(@D)/nextpnr.status; exit $$status
 
 pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 
@@ -153,12 +163,9 @@ ci:
 
 RELEASE_CONFIGS := $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/$(TOP).config)
 
-# A seed whose timing fails ends with an error; its report is still written.
+# A failing seed leaves its status, log and report for release-timing.
 release-pnr: $(BUILD)/synth/$(TOP).json
 	-$(MAKE) -k -j4 $(RELEASE_CONFIGS)
-	for seed in $(SEEDS); do \
-	  python3 tools/pnr_summary.py --title "Seed $$seed" $(BUILD)/pnr/seed$$seed/report.json \
-	    > $(BUILD)/pnr/seed$$seed/summary.md || true; done
 	python3 tools/placement_png.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/placement.png
 
 release-sim:
@@ -168,14 +175,19 @@ release-sim:
 release-full:
 	BUILD_DIR=$(abspath $(BUILD))/tb-full bash tests/top/run_full.sh
 
-release-bit: $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
+# Only the committed seed is packed, and only when it met every check.
+release-bit:
+	rm -f $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
+	python3 tools/pnr_summary.py --check $(SEED) $(BUILD)/pnr/seed$(SEED)
+	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
 
-# Every clock must be met on the committed seed and on at least one other.
+# The committed seed and at least one other must meet every check. The record
+# names the checks that decided each seed.
 release-timing:
-	python3 tools/pnr_summary.py --check --title "Seed $(SEED)" $(BUILD)/pnr/seed$(SEED)/report.json
-	met=0; for seed in $(filter-out $(SEED),$(SEEDS)); do \
-	  python3 tools/pnr_summary.py --check --title "Seed $$seed" $(BUILD)/pnr/seed$$seed/report.json \
-	    > /dev/null && met=1; done; test $$met = 1
+	mkdir -p $(BUILD)/pnr
+	python3 tools/pnr_summary.py --committed $(SEED) \
+	  $(foreach seed,$(SEEDS),--check $(seed) $(BUILD)/pnr/seed$(seed)) > $(BUILD)/pnr/timing.md; \
+	  status=$$?; cat $(BUILD)/pnr/timing.md; exit $$status
 
 # The netlist smoke test builds for about an hour, so it runs beside the rest.
 release: release-pnr
