@@ -136,7 +136,7 @@ sweep-test:
 
 UNIT_TESTS := doc-check pins-check clocks-test lib-test models-test host-test control-test rx-test \
               slicer-test sweep-test ring-test cluster-test merger-test framer-test \
-              model-cases review-test
+              model-cases review-test release-timing-test
 
 unit:
 	python3 tools/run_checks.py --build $(BUILD) --jobs 6 $(UNIT_TESTS)

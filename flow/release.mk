@@ -1,8 +1,9 @@
 # ============================================================================
-# release.mk : line coverage, netlist smoke test and four-state run
+# release.mk : coverage, netlist, four-state and timing check runs
 # ============================================================================
 
-.PHONY: release-coverage release-netlist release-fourstate release-fourstate-plant release-netlist-plant
+.PHONY: release-coverage release-netlist release-fourstate release-fourstate-plant release-netlist-plant \
+        release-timing-test
 
 COVERAGE_BAR ?= 90
 
@@ -26,3 +27,8 @@ release-fourstate-plant:
 release-netlist-plant: $(BUILD)/synth/$(TOP).json
 	BUILD_DIR=$(abspath $(BUILD))/netlist-plant NETLIST=$(abspath $(BUILD))/synth/$(TOP).json \
 	  bash tests/netlist/run.sh dropped plant
+
+# The timing check of the release seeds on hand-written runs, each bad run
+# refused by the check named for it
+release-timing-test:
+	python3 tests/release_timing/run_cases.py --build $(abspath $(BUILD))/release-timing-test
