@@ -144,8 +144,8 @@ faults:
 	python3 tools/faults.py run --build $(abspath $(BUILD))/faults
 
 ci:
-	python3 tools/run_checks.py --build $(BUILD) --jobs 8 synth lint sim sim-mixed-stall faults $(UNIT_TESTS) \
-	  --then pack
+	python3 tools/run_checks.py --build $(BUILD) --jobs 8 synth lint sim sim-mixed-stall faults \
+	  reset-check-cases reset-check $(UNIT_TESTS) --then pack
 
 # ----------------------------------------------------------------------------
 # Release: full-size runs from committed files

@@ -1509,3 +1509,177 @@ only when the bridge group fails. At commit 3164745 the bridge group
 failed with 7,813 of 7,813 samples unknown from 0.935 us, the register
 accesses did not complete, every other group passed, and the target
 passed.
+
+8 Reset Crossing Check
+======================
+
+A domain reset is asserted at any phase of the other domains' clocks, and a
+reset of one domain alone is a supported operation in mid-traffic (Wainfleet
+DAQ Functional Specification, section 9). A register of a running domain
+that takes such a reset as data, enable or asynchronous clear can change in
+the same cycle as some of its neighbours and not others. ``make
+reset-check`` reports every register that a reset of another domain reaches
+without first passing a synchronizer of the register's own clock, and fails
+when it finds one. It runs in about 25 s and takes ``BUILD`` like every other
+target.
+
+8.1 Netlist
+-----------
+
+The check reads the whole top level as the synthesis front end elaborates it
+(``read_slang`` with the ECP5 cell library, ``hierarchy``, ``proc``,
+``flatten``, ``opt_clean`` and ``write_json``). The netlist holds generic
+cells, so every flip-flop keeps the hierarchical name of the variable that it
+holds, and each ECP5 primitive is a black box. Before mapping, most enables
+and every synchronous reset are multiplexers in front of a flip-flop's data
+input, so the report names the data input for them. ``tools/reset_check.py``
+does the analysis.
+
+8.2 Domains and Resets
+----------------------
+
+The clock of a register is found by following its clock net back through
+edge clock synchronizers and global buffers to a PLL or divider output or a
+top-level input. The table ``flow/reset_domains.txt`` names the net of each
+clock of the Wainfleet DAQ Clock and Reset Plan (section 1), and every
+register's clock must trace to one of them. Both edges of a clock belong to
+its domain. The capture clock is the only clock merged with another, with
+sdram, because it is the same PLL at a fixed phase and the read capture
+crossing is timed by place and route (Wainfleet DAQ Functional
+Specification, section 10).
+
+A reset synchronizer is a chain of two or more flip-flops on one clock, all
+set or cleared by one asynchronous control, whose first stage loads the
+opposite constant and whose later stages each load the stage before. The
+output of its last stage is a reset of the domain of its clock, wherever the
+chain stands. The table lists the resets of the clock and reset plan
+(section 6.2), and each must be found as such an output in its domain.
+rst_osc is the root. It must reach the asynchronous control of every other
+listed reset, which it does through the reset sources of the clock block.
+rst_osc and rst_device_ts are asserted only with the full device, when
+every domain is reset, so they count only where they clear a register of
+another domain directly, because the release would then fall at an osc or
+ts edge.
+
+8.3 Rules
+---------
+
+A reset reaches a net through combinational logic, and through the
+asynchronous control of a flip-flop to its output, since that output follows
+the reset at any instant. It never passes a clock edge. Every other
+combinational cell than the bitwise gates, multiplexers and adders is taken
+as a whole, so each output depends on every input bit.
+
+A violation is a register input that a reset of another domain reaches. The
+inputs checked are listed in the following table.
+
+=============================  ================================================
+Element                        Inputs checked in its own clock
+=============================  ================================================
+flip-flop                      data, enable, synchronous reset, asynchronous
+                               clear, set or load
+memory write port              address, data, enable
+clocked memory read port       address, enable, resets
+IDDRX2F, ODDRX1F               data, reset and word alignment, each in the
+                               clock that samples it
+DELAYF                         LOADN, MOVE and DIRECTION, in the word clock of
+                               the IDDRX2F that takes its output
+=============================  ================================================
+
+The data input of the first stage of a level synchronizer is exempt. Such a
+stage is a flip-flop whose output drives nothing but data inputs of
+flip-flops of its own domain, with no logic between. A reset synchronizer
+clocked by one domain and cleared by the reset of another is itself a
+violation, and its output carries that reset on to the registers it clears
+and to the logic that reads it. The control inputs of the PLLs, edge clock
+synchronizers and dividers are not checked.
+
+The check cannot run, and fails, when a table line or net is wrong, two
+domains share a source, a listed domain clocks no register, a register's
+clock cannot be traced or is not listed, a listed reset is not found, the
+root does not assert every listed reset, or the netlist holds a cell type
+that the check does not know. The report lists every domain with its count
+of registers, every reset synchronizer with the net that asserts it, and one
+line per register and reset.
+
+8.4 Result
+----------
+
+On the RTL of commit aa8688d the check fails. It flags 299 registers, with
+300 violations, 19 of which the reset reaches without passing another
+flagged register. The flagged registers are grouped by place in the
+following table.
+
+================================  ===========  ===========  ==========
+Place                             Domain       Reset        Registers
+================================  ===========  ===========  ==========
+ring host_view and its users      sdram        rst_host     33
+(core, SDRAM controller)
+ring sdram_view and its users     host         rst_sdram    9
+(packet buffer)
+read FIFO, both sides             sdram, host  both         22
+record FIFO, both sides           cluster,     both         21
+                                  sdram
+framer, from the record FIFO      cluster      rst_sdram    37
+staging buffer, from the record   sdram        rst_cluster  12
+FIFO
+status FIFO, write side, and the  ts           rst_cluster  16
+control unit's status flags
+hit FIFOs, write side, and the    word_left,   rst_cluster  56
+receivers' counters               word_right
+loss interval crossing, both      ts, cluster  both         93
+sides
+================================  ===========  ===========  ==========
+
+The loss interval crossing (the epoch and loss intervals, ts to cluster)
+clears both sides from the combined reset of both domains in the same way
+as the FIFOs. A ts reset, which every relock asserts, therefore clears the
+cluster side's toggle synchronizer at any phase, while the cluster side
+copies the intervals and the epoch on that toggle. ``make reset-check``
+prints the full list and writes it, one line per register and reset, to
+``reset-check/flagged.txt`` in the build folder.
+
+8.5 Failure Check
+-----------------
+
+Before the design, the target runs ``tests/reset/run.sh`` on the cases of
+``tests/cases`` (``reset_good.sv``, ``reset_bad.sv`` and their table).
+``make reset-check-cases`` runs the cases alone, and CI runs it as a check
+that must pass while the design run is a known miss. Each run is listed in
+the following table with what it must give.
+
+==============  ===========================================  =====================================
+Run             Input                                        Must give
+==============  ===========================================  =====================================
+good            peer resets through level synchronizers,     pass, no register flagged
+                a flush from its own reset and a
+                synchronized peer reset, held data without
+                reset, a shifted clock of one PLL, a
+                device-only reset read as held data
+bad             a reset view, a combined reset, a foreign    fail, exactly the ten registers of
+                reset as data, a register cleared by its     ``reset_bad.expected``
+                own reset and read in another domain, a
+                foreign reset on a memory write enable, a
+                synchronizer stage that also feeds logic,
+                the root on a register of another domain
+no_device       good, with the device line left out          fail, the held device-only value
+no_word         good, with the word clock and reset left     cannot run, a clock not in the table
+                out
+spare_clock     good, with a data input listed as a clock    cannot run, a clock that clocks
+                                                             nothing
+not_reset       good, with a register listed as a reset      cannot run, not a reset synchronizer
+unknown_cell    good, with one flip-flop retyped as a latch  cannot run, unknown cell type
+==============  ===========================================  =====================================
+
+At commit 35af2bc all seven runs passed (``7 passed, 0 failed``).
+
+8.6 Limits
+----------
+
+The check is structural. It does not judge a crossing of ordinary data
+between domains, only the paths that a reset takes, and it does not show
+whether a flagged path can change a register's value in a given state. The
+whole-cell dependency of comparisons, shifts and multipliers can flag a
+reset bit that the logic masks. The table's merge of the capture clock and
+its two full-device resets are taken from the clock and reset plan and are
+not derived from the netlist.

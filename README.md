@@ -11,12 +11,13 @@ nextpnr-ecp5 and ecppack.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | installs the packages it uses, then runs `make ci` |
-| `make ci` | the CI set side by side: lint, every unit test, the model cases, the design review tests, the top-level testbench, the planted-fault check, and a synthesis and packing run |
+| `make ci` | the CI set side by side: lint, every unit test, the model cases, the design review tests, the top-level testbench, the planted-fault check, the reset crossing check, and a synthesis and packing run |
 | `make unit` | the unit tests alone |
 | `make sim` | the top-level testbench on the CI frames |
 | `make model` | the Murphi models of the ring-buffer protocol (outside CI, 11 to 16 minutes) |
 | `make release` | the full-size runs from committed files: four place-and-route seeds, their summaries and the placement picture, the release frames, the 1 ms run at 6 Mhit/s, line coverage, the netlist smoke test, the four-state run, the interface budgets and the Murphi models |
 | `make release-full` | the 1 ms run at 6 Mhit/s on all eight sensors |
+| `make reset-check` | checks that no reset of one clock domain reaches a register of another without a synchronizer of its clock, after a self-test on its own good and bad cases |
 | `make io-timing-check` | places the pin-facing units and recomputes every interface budget |
 | `make partial-pnr` | places the top level with engines 4 to 7 repeating the ports of engines 0 to 3, for timing in place while the whole design does not fit (`PARTIAL_KEEP` sets how many engines are built) |
 | `make pins` | regenerate the LPF and the pin plan from the pin table and check them |
@@ -37,7 +38,7 @@ known miss with its reason; each one is also in the known-issues list below.
 | doc/clocks.rst | clock and reset plan |
 | doc/io_timing.rst | timing budget of every external interface, its assumed figures marked |
 | doc/design_review.rst | review findings R1 to R12 and S1 to S5, and the tests that cover them |
-| doc/verification.rst | reference model and streams, design review tests, top-level testbench, interface models |
+| doc/verification.rst | reference model and streams, design review tests, top-level testbench, interface models, release checks, reset crossing check |
 | doc/units/ | one description per unit |
 | runs/ | records of the runs that decided something |
 
@@ -162,3 +163,10 @@ check, which passes. The known misses are listed at the end.
 15. **Not run or not started:** full-length runs at 48 Mhit/s beyond the
     1.1 ms stream, the release place-and-route over four seeds (the design
     does not fit), and the later per-column rate monitor and hot-column mask.
+16. **Reset crossings.** `make reset-check` fails at aa8688d: it flags 299
+    registers that a reset of another domain reaches without a synchronizer
+    of their own clock. They are the ring's host_view and sdram_view and
+    their users, both sides of the read and record FIFOs with the framer and
+    staging buffer behind them, the write sides of the status FIFO and the
+    hit FIFOs, and both sides of the loss interval crossing
+    (doc/verification.rst, section 8). CI lists it as a known miss.

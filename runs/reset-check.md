@@ -1,0 +1,59 @@
+# reset-check.md : first run of the reset crossing check
+
+## Result
+
+`make reset-check` ran on the RTL of commit aa8688d, which the check's own
+commits leave unchanged. Its self-test passed and the design run failed, as
+it must while resets of one domain reach the logic of running domains. The
+elaboration took 11 s and the analysis 8 s.
+
+```
+7 passed, 0 failed
+reset-check: 81213 cells, 8120 registers, 10 domains, 26 reset synchronizers
+VIOLATION u_ring.u_host_view.chain[2:0] (sdram) ALOAD,D: rst_host (host)
+VIOLATION u_ring.u_core.granted (sdram) D: rst_host (host) via u_ring.host_view [through a flagged register]
+VIOLATION u_ring.u_stage.count[0] (sdram) D: rst_cluster (cluster) via u_ring.record_valid [through a flagged register]
+VIOLATION u_framer.out_valid (cluster) D: rst_sdram (sdram) via ring_ready [through a flagged register]
+VIOLATION u_control.u_status.merged (ts) D: rst_cluster (cluster) via u_control.u_status.write_ready [through a flagged register]
+VIOLATION g_rx[0].u_rx.u_core.u_fifo.u_wr_rst.chain[2:0] (word_left) ALOAD,D: rst_cluster (cluster)
+VIOLATION u_control.u_intervals.epoch_valid (cluster) D: rst_ts (ts) via u_control.u_intervals.carry_epoch, u_control.u_intervals.toggle_at_dst, u_control.u_intervals.dst_seen
+299 registers flagged, 300 violations, 19 of them direct
+reset-check FAIL
+```
+
+## Cause
+
+Nineteen violations are where a reset enters another domain: the two reset
+views of the ring, a reset synchronizer of the receiving clock cleared by
+the other domain's reset, and the combined reset of both sides in the read,
+record, status and hit FIFOs and in the loss interval crossing, each feeding
+a reset synchronizer of the other clock. One more is the cluster side of the
+loss interval crossing, whose epoch flag reads a ts register cleared by that
+combined reset. The other 280 registers read the output of one of these,
+such as the ring core and SDRAM controller behind host_view, the framer
+behind the record FIFO's wr_ready and the staging buffer behind its rd_valid.
+The loss interval crossing was not among the places known before the run.
+
+## Before and after
+
+The registers flagged by place are given below. The after column is for the
+mended RTL, which has not been checked yet.
+
+| Place | Reset | aa8688d | After |
+|---|---|---|---|
+| ring host_view and its users | rst_host | 33 | not run |
+| ring sdram_view and its users | rst_sdram | 9 | not run |
+| read FIFO, both sides | both | 22 | not run |
+| record FIFO, both sides | both | 21 | not run |
+| framer, from the record FIFO | rst_sdram | 37 | not run |
+| staging buffer, from the record FIFO | rst_cluster | 12 | not run |
+| status FIFO write side and status flags | rst_cluster | 16 | not run |
+| hit FIFO write sides and receiver counters | rst_cluster | 56 | not run |
+| loss interval crossing, both sides | both | 93 | not run |
+| all | | 299 | not run |
+
+## Unchecked
+
+The check does not show whether a flagged path can change a value in a given
+state, and it judges no crossing of ordinary data. The control inputs of the
+PLLs, edge clock synchronizers and dividers are not checked.
