@@ -23,15 +23,18 @@ reset-check FAIL
 
 ## Cause
 
-Nineteen violations are where a reset enters another domain: the two reset
-views of the ring, a reset synchronizer of the receiving clock cleared by
-the other domain's reset, and the combined reset of both sides in the read,
-record, status and hit FIFOs and in the loss interval crossing, each feeding
-a reset synchronizer of the other clock. One more is the cluster side of the
-loss interval crossing, whose epoch flag reads a ts register cleared by that
-combined reset. The other 280 registers read the output of one of these,
-such as the ring core and SDRAM controller behind host_view, the framer
-behind the record FIFO's wr_ready and the staging buffer behind its rd_valid.
+Seventeen registers are where a reset enters another domain. Each is a
+reset synchronizer of one clock cleared by the reset of another: the two
+reset views of the ring, and the combined resets of both sides of the read
+and record FIFOs, of the write sides of the status and hit FIFOs and of both
+sides of the loss interval crossing. The
+eighteenth is the epoch flag on the cluster side of the loss interval
+crossing, which reads carry_epoch, a ts register cleared by that combined
+reset. These give the 19 direct violations. The other 281 registers read
+the output of one of them, such as the ring core and SDRAM controller behind
+host_view, the framer behind the record FIFO's wr_ready and the staging
+buffer behind its rd_valid.
+
 The loss interval crossing was not among the places known before the run.
 
 ## Before and after
