@@ -1557,18 +1557,19 @@ chain stands. The table lists the resets of the clock and reset plan
 rst_osc is the root. It must reach the asynchronous control of every other
 listed reset, which it does through the reset sources of the clock block.
 rst_osc and rst_device_ts are asserted only with the full device, when
-every domain is reset, so they count only where they clear a register of
-another domain directly, because the release would then fall at an osc or
-ts edge.
+every domain is reset. They count only at the asynchronous control of a
+register of another domain that is not a reset synchronizer stage, because
+its release would then fall at an osc or ts edge.
 
 8.3 Rules
 ---------
 
 A reset reaches a net through combinational logic, and through the
 asynchronous control of a flip-flop to its output, since that output follows
-the reset at any instant. It never passes a clock edge. Every other
-combinational cell than the bitwise gates, multiplexers and adders is taken
-as a whole, so each output depends on every input bit.
+the reset at any instant. It never passes a clock edge. Comparisons, shifts,
+multipliers and every other cell that is not a bitwise gate, multiplexer or
+adder are taken as a whole, so each of their outputs depends on every input
+bit.
 
 A violation is a register input that a reset of another domain reaches. The
 inputs checked are listed in the following table.
