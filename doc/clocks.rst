@@ -52,23 +52,54 @@ and f_CLKOS = f_VCO / CLKOS_DIV. The phase-detector frequency is
 f_CLKI / CLKI_DIV. All settings are in one block at the head of
 ``wf_clocks.sv``.
 
-The settings and their results are given in the following table.
+The settings and their results at a 40 MHz input are given in the following
+table.
 
 =====================  ========  =====  ======  ======  ======  =========  ========  ===========  ===========
 PLL                    Site      CLKI   CLKFB   CLKOP   CLKOS   PFD        VCO       CLKOP        CLKOS
                                  DIV    DIV     DIV     DIV
 =====================  ========  =====  ======  ======  ======  =========  ========  ===========  ===========
-timing, left           PLL_LL    1      5       4       20      40 MHz     800 MHz   200 MHz      40 MHz
-timing, right          PLL_LR    1      5       4       off     40 MHz     800 MHz   200 MHz      off
+timing, left           PLL_LL    1      5       3       15      40 MHz     600 MHz   200 MHz      40 MHz
+timing, right          PLL_LR    1      5       3       off     40 MHz     600 MHz   200 MHz      off
 cluster                PLL_UL    4      9       8       off     10 MHz     720 MHz   90 MHz       off
 SDRAM                  PLL_UR    8      25      5       5       5 MHz      625 MHz   125 MHz      125 MHz
 =====================  ========  =====  ======  ======  ======  =========  ========  ===========  ===========
 
-Each VCO lies within 400 to 800 MHz and each phase-detector frequency is at
-least 3.125 MHz, the ranges that the open toolchain's PLL calculator uses.
-The timing VCO sits on the upper limit. The sites are fixed by BEL attributes
-(X2/Y94/EHXPLL_LL, X124/Y94/EHXPLL_LR, X1/Y4/EHXPLL_UL and X125/Y4/EHXPLL_UR),
-so the placer cannot exchange a timing PLL with an osc-only PLL.
+The sites are fixed by BEL attributes (X2/Y94/EHXPLL_LL, X124/Y94/EHXPLL_LR,
+X1/Y4/EHXPLL_UL and X125/Y4/EHXPLL_UR), so the placer cannot exchange a timing
+PLL with an osc-only PLL. Every CPHASE is its divider less one, which is
+zero phase at any VCO frequency, and only the capture clock adds a fine phase.
+
+The VCO must stay within 400 to 800 MHz and the phase-detector frequency
+within 3.125 to 400 MHz, the ranges that the open toolchain's PLL calculator
+uses, over the whole input range of each PLL. The osc input is taken as
+40 MHz within 100 ppm, the figure assumed in Wainfleet DAQ External Interface
+Timing, section 5.3. The timing PLLs also take ref once the monitor has
+selected it (section 4.1). At the default tolerance of 2 the monitor selects
+a reference only if every window of the good time holds 14 to 18 edges,
+which needs 35 to 45 MHz. It drops a selected reference only after two bad
+windows in a row, so a reference that drifts after the switch is kept from
+33.75 to 46.25 MHz, where its windows at worst alternate between good and bad.
+
+The range of every PLL over its inputs is given in the following table.
+
+=========  ==========================  ================  ==================  =========  =========
+PLL        Input                       PFD (MHz)         VCO (MHz)           Below 800  Above 400
+                                                                             (MHz)      (MHz)
+=========  ==========================  ================  ==================  =========  =========
+timing     ref, 36 to 44 MHz           36 to 44          540 to 660          140.0      140.0
+timing     ref, 33.75 to 46.25 MHz     33.75 to 46.25    506.25 to 693.75    106.3      106.3
+timing     osc, 40 MHz within 100 ppm  39.996 to 40.004  599.94 to 600.06    199.9      199.9
+cluster    osc, 40 MHz within 100 ppm  9.999 to 10.001   719.93 to 720.07    79.9       319.9
+SDRAM      osc, 40 MHz within 100 ppm  4.9995 to 5.0005  624.94 to 625.06    174.9      224.9
+=========  ==========================  ================  ==================  =========  =========
+
+Every VCO and phase-detector frequency stays inside its range. The timing
+VCO is centred at 600 MHz (15 x f_CLKI), so it keeps the same margin at both
+ends of the reference range, and the cluster VCO has the least margin, 80 MHz
+below its upper limit. A monitor tolerance of 5 or more would keep a
+reference of up to 53.75 MHz, which puts the timing VCO above 800 MHz, so the
+tolerance must stay at 4 or below.
 
 The capture clock lags CLKOP by seven eighths of a VCO cycle (CLKOS_CPHASE 4,
 CLKOS_FPHASE 7), which is 1.4 ns or 63 degrees at 125 MHz. That is the step

@@ -47,11 +47,13 @@ module wf_clocks (
   // PLL settings
   // ==========================================================================
 
-  // Timing PLLs: 40 MHz in, VCO 800 MHz, CLKOP 200 MHz, CLKOS 40 MHz
+  // Timing PLLs: 40 MHz in, VCO 600 MHz, CLKOP 200 MHz, CLKOS 40 MHz. The
+  // VCO sits in mid-range because it follows the reference, which the
+  // monitor accepts well away from 40 MHz.
   localparam int TIMING_CLKI_DIV     = 1;
   localparam int TIMING_CLKFB_DIV    = 5;
-  localparam int TIMING_CLKOP_DIV    = 4;
-  localparam int TIMING_CLKOS_DIV    = 20;
+  localparam int TIMING_CLKOP_DIV    = 3;
+  localparam int TIMING_CLKOS_DIV    = 15;
 
   // Cluster PLL: 40 MHz in, VCO 720 MHz, CLKOP 90 MHz
   localparam int CLUSTER_CLKI_DIV    = 4;

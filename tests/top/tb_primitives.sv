@@ -49,9 +49,9 @@ module tb_primitives;
   logic open_op, open_lock;
 
   EHXPLLL #(
-    .CLKI_DIV (1), .CLKFB_DIV (5), .CLKOP_DIV (4), .CLKOS_DIV (20),
+    .CLKI_DIV (1), .CLKFB_DIV (5), .CLKOP_DIV (3), .CLKOS_DIV (15),
     .CLKOP_ENABLE ("ENABLED"), .CLKOS_ENABLE ("ENABLED"),
-    .CLKOP_CPHASE (3), .CLKOS_CPHASE (3), .FEEDBK_PATH ("CLKOP"), .PLLRST_ENA ("ENABLED")
+    .CLKOP_CPHASE (2), .CLKOS_CPHASE (2), .FEEDBK_PATH ("CLKOP"), .PLLRST_ENA ("ENABLED")
   ) u_timing (
     .CLKI (reference), .CLKFB (timing_op), .RST (timing_reset),
     .CLKOP (timing_op), .CLKOS (timing_os), .CLKOS2 (), .CLKOS3 (), .LOCK (timing_lock),
@@ -86,7 +86,7 @@ module tb_primitives;
 
   // Feedback left open: the loop can never lock
   EHXPLLL #(
-    .CLKI_DIV (1), .CLKFB_DIV (5), .CLKOP_DIV (4), .FEEDBK_PATH ("CLKOP")
+    .CLKI_DIV (1), .CLKFB_DIV (5), .CLKOP_DIV (3), .FEEDBK_PATH ("CLKOP")
   ) u_open (
     .CLKI (reference), .CLKFB (1'b0), .RST (1'b0),
     .CLKOP (open_op), .CLKOS (), .CLKOS2 (), .CLKOS3 (), .LOCK (open_lock),
