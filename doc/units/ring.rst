@@ -199,7 +199,11 @@ assumes that the bridge takes a word in every cycle.
 Each region has a base and a size in KiB, an enable, and four pointers in words
 from its base. The fill pointer is the next word to be written, the write
 pointer follows the last whole record written, the read pointer is the start of
-the oldest record not yet delivered, and each pointer carries a lap bit. Two
+the oldest record not yet delivered, and each pointer carries a lap bit. A
+pointer that reaches or passes the ring end is reduced by the size and its lap
+bit is flipped. The fill pointer only ever meets the end, because bursts stop
+at block ends. Where the size in words is not a multiple of three a record
+straddles the end, so the write and read pointers can step past it. Two
 counters are kept beside the pointers: the free words (the size less the words
 from the read pointer to the fill pointer) and the ready words (read pointer to
 write pointer). Both commits are known a cycle before they are made, so the net

@@ -116,6 +116,10 @@ module wf_ring_core (
   logic [7:0]  write_records;
   words_t      fill_sum;
   words_t      pointer_sum;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [25:0] pointer_less_size;  // bit 24 is zero whenever the pointer wraps
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        pointer_wraps;
   pointer_t    fill_next;
   pointer_t    pointer_next;
   logic        release_ready;
@@ -367,12 +371,19 @@ module wf_ring_core (
     end
   end
 
-  // The pointers that the commit writes, from the sums of the cycle before
+  // The pointers that the commit writes, from the sums of the cycle before.
+  // Bursts stop at block ends, so the fill meets the ring end exactly. A
+  // record straddles the end wherever the size in words is not a multiple of
+  // three, so the write pointer can step past the end and is wrapped by a
+  // subtraction, as the read pointer is.
+  assign pointer_less_size = {1'b0, pointer_sum} - {1'b0, size_target};
+  assign pointer_wraps     = !pointer_less_size[25];
+
   always_comb begin
     if (fill_sum == size_target) fill_next = {~fill[write_region][24], 24'd0};
     else                         fill_next = {fill[write_region][24], fill_sum[23:0]};
-    if (pointer_sum == size_target) pointer_next = {~write_pointer[write_region][24], 24'd0};
-    else                            pointer_next = {write_pointer[write_region][24], pointer_sum[23:0]};
+    if (pointer_wraps) pointer_next = {~write_pointer[write_region][24], pointer_less_size[23:0]};
+    else               pointer_next = {write_pointer[write_region][24], pointer_sum[23:0]};
   end
 
   assign burst_start    = (writer == W_SIZE) && size_ok;
