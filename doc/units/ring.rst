@@ -199,7 +199,7 @@ turns, they start 10.5 to 10.7 us apart, about 190 MB/s.
 4.1 Pointers
 ------------
 
-Each region has a base and a size in KiB, an enable, and four pointers in words
+Each region has a base and a size in KiB, an enable, and three pointers in words
 from its base. The fill pointer is the next word to be written, the write
 pointer follows the last whole record written, the read pointer is the start of
 the oldest record not yet delivered, and each pointer carries a lap bit. A
