@@ -434,13 +434,25 @@ configurations must be rejected: the board's round trip with the former
 4. Each of them runs ``basic`` and passes only if the testbench finds
 corrupt records.
 
-There are fourteen directed scenarios: mixed traffic, register access,
+There are fifteen directed scenarios: mixed traffic, register access,
 wrap-around of 1 KiB rings, a full region 0, resets of each domain in
-mid-traffic, the counterexamples of section 5, and an emptying in the writer's
-wait cycle (``enable_near_sizing``). At the end of every scenario DROPPED of
-region 1 must equal the drops seen at the staging buffer, and counters are
-read at least 16 cycles after their last event. Faults planted in copies of the
-RTL were each caught, as listed in the following table.
+mid-traffic, the counterexamples of section 5, an emptying in the writer's
+wait cycle (``enable_near_sizing``), and the pointers of rings whose size is
+not a multiple of three words (``pointer_wrap``). At the end of every scenario
+DROPPED of region 1 must equal the drops seen at the staging buffer, and
+counters are read at least 16 cycles after their last event.
+
+``pointer_wrap`` sets region 0 to 1 KiB and then to 2 KiB (256 and 512 words)
+and sends bursts of 30 to 60 records, three laps in all, so records straddle
+the ring end. WRITE_POINTER is read every microsecond while a burst drains,
+and its offset must stay inside the ring and its lap bit must change exactly
+when the offset falls. Once a burst has been delivered, LEVEL must read 0,
+WRITE_POINTER must equal READ_POINTER, and both must stand at the words
+written since the enable, counted modulo twice the ring size from the value
+read after it.
+
+Faults planted in copies of the RTL were each caught, as listed in the
+following table.
 
 =================================================  =================================
 Planted fault                                      Caught by
@@ -450,8 +462,8 @@ done crossing not gated by the host reset          ``host_reset_after_done``
 writer not held back by a cancelled packet         ``enable_during_packet``
 emptying not cancelling a write burst              ``enable_during_burst``
 free space ignored by the writer                   ``hold_done_full``, ``full``
-writer sizing without its wait cycle               all fourteen
-reader forming a packet without R_DONE             all fourteen
+writer sizing without its wait cycle               the fourteen others
+reader forming a packet without R_DONE             the fourteen others
 emptying in W_WAIT not cancelling the sizing       ``enable_near_sizing``
 read latency of 5 at the 4 ns phase                ``basic``, stand-in and model
 no deselect during the start-up wait               ``basic``, stand-in and model
@@ -461,6 +473,7 @@ head region registered from the current pointer    ``basic``
 record flushed before its third word still stored  ``cluster_reset``
 packet end never wrapping at the read commit       ``wrap``
 fill pointer never wrapping at the write commit    ``wrap``
+write pointer wrapping only at the exact ring end  ``pointer_wrap``
 =================================================  =================================
 
 The other scenarios were not checked against a planted fault, and no planted

@@ -14,7 +14,7 @@ ROOT = Path(__file__).resolve().parents[2]
 TESTS = [
     "basic", "registers", "wrap", "full", "host_reset", "sdram_reset", "cluster_reset",
     "hold_done_full", "host_reset_after_done", "sdram_reset_seq0", "orphan",
-    "enable_during_packet", "enable_during_burst", "enable_near_sizing",
+    "enable_during_packet", "enable_during_burst", "enable_near_sizing", "pointer_wrap",
 ]
 
 SOURCES = [

@@ -404,6 +404,77 @@ module tb_ring;
   endtask
 
   // ==========================================================================
+  // Region pointers
+  // ==========================================================================
+
+  // A pointer as one position in twice the ring, lap bit included
+  function automatic int pointer_position(input logic [31:0] pointer, input int size_words);
+    return int'(pointer[24]) * size_words + int'(pointer[23:0]);
+  endfunction
+
+  function automatic logic [31:0] pointer_at(input int position, input int size_words);
+    return {7'd0, position >= size_words, 24'(position % size_words)};
+  endfunction
+
+  // Disabled, idle, then BASE and SIZE read back before the region is enabled
+  task automatic resize_region(input int region, input int base_kib, input int size_kib);
+    logic [11:0] block;
+    logic [31:0] seen;
+    int waited;
+    block = 12'(16 * (region + 1));
+    reg_write(block, 32'd0);
+    waited = 0;
+    do begin
+      wait_cycles(8);
+      reg_read(block, seen);
+      waited++;
+    end while (seen[1] && waited < 10_000);
+    if (seen[1]) fail($sformatf("region %0d still busy after it was disabled", region));
+    reg_write(block + 12'd1, 32'(base_kib));
+    reg_write(block + 12'd2, 32'(size_kib));
+    reg_read(block + 12'd1, seen);
+    if (seen != 32'(base_kib)) fail($sformatf("region %0d BASE reads %0d, written %0d", region, seen, base_kib));
+    reg_read(block + 12'd2, seen);
+    if (seen != 32'(size_kib)) fail($sformatf("region %0d SIZE reads %0d, written %0d", region, seen, size_kib));
+    reg_write(block, 32'd1);
+  endtask
+
+  // Reads are about a microsecond apart, far less than a lap of writing, so
+  // between two reads the offset falls exactly when the lap bit changes.
+  task automatic watch_pointer(input int region, input int size_words,
+                               inout logic [31:0] previous, inout int wraps);
+    logic [31:0] pointer;
+    reg_read(12'(16 * (region + 1)) + 12'd3, pointer);
+    if (pointer == previous) return;
+    if (pointer[23:0] >= 24'(size_words)) begin
+      fail($sformatf("region %0d WRITE_POINTER %h in traffic, offset outside the %0d-word ring",
+                     region, pointer, size_words));
+    end else if ((pointer[23:0] < previous[23:0]) != (pointer[24] != previous[24])) begin
+      fail($sformatf("region %0d WRITE_POINTER %h after %h, lap bit and wrap disagree",
+                     region, pointer, previous));
+    end else if (pointer[24] != previous[24]) begin
+      wraps++;
+    end
+    previous = pointer;
+  endtask
+
+  // As drain(), with WRITE_POINTER read every microsecond
+  task automatic drain_watching(input int region, input int size_words, input int limit_us,
+                                inout logic [31:0] previous, inout int wraps);
+    int waited;
+    waited = 0;
+    while (!all_in() && waited < limit_us) begin
+      watch_pointer(region, size_words, previous, wraps);
+      #1us;
+      waited++;
+    end
+    repeat (20) begin
+      watch_pointer(region, size_words, previous, wraps);
+      #1us;
+    end
+  endtask
+
+  // ==========================================================================
   // Scenarios
   // ==========================================================================
 
@@ -436,6 +507,60 @@ module tb_ring;
         drain(5000);
         reg_read(12'h019, value);
         if (value == 0) fail("region 0 never reported full");
+      end
+
+      // Records straddle the end of 1 KiB and 2 KiB rings, 256 and 512 words,
+      // which are not multiples of three. Between bursts LEVEL is 0, and both
+      // pointers must stand where the words written since the enable put them.
+      "pointer_wrap": begin
+        ready_percent = 50;
+        for (int size_kib = 1; size_kib <= 2; size_kib++) begin
+          int size_words, start, written, wraps, bursts;
+          logic [31:0] write_pointer, read_pointer, level, previous, expected_pointer;
+          size_words = 256 * size_kib;
+          resize_region(0, 100 + 100 * size_kib, size_kib);
+          wait_cycles(16);
+          reg_read(12'h013, write_pointer);
+          reg_read(12'h014, read_pointer);
+          reg_read(12'h015, level);
+          if (level != 0 || write_pointer != read_pointer || write_pointer[23:0] >= 24'(size_words))
+            fail($sformatf("%0d KiB ring after the enable: WRITE_POINTER %h, READ_POINTER %h, LEVEL %0d",
+                           size_kib, write_pointer, read_pointer, level));
+          start    = pointer_position(write_pointer, size_words);
+          previous = write_pointer;
+          written  = 0;
+          wraps    = 0;
+          bursts   = 0;
+
+          while (written < 3 * size_words) begin
+            int records;
+            records = $urandom_range(60, 30);
+            send(records, 0);
+            drain_watching(0, size_words, 2000, previous, wraps);
+            written += 3 * records;
+            bursts++;
+
+            reg_read(12'h015, level);
+            reg_read(12'h013, write_pointer);
+            reg_read(12'h014, read_pointer);
+            expected_pointer = pointer_at((start + written) % (2 * size_words), size_words);
+            if (level != 0)
+              fail($sformatf("%0d KiB ring, burst %0d: LEVEL %0d once every record was delivered",
+                             size_kib, bursts, level));
+            if (write_pointer != expected_pointer)
+              fail($sformatf("%0d KiB ring, burst %0d: WRITE_POINTER %h after %0d words, expected %h",
+                             size_kib, bursts, write_pointer, written, expected_pointer));
+            if (write_pointer != read_pointer)
+              fail($sformatf("%0d KiB ring, burst %0d: WRITE_POINTER %h and READ_POINTER %h with LEVEL %0d",
+                             size_kib, bursts, write_pointer, read_pointer, level));
+          end
+
+          if (wraps != (start % size_words + written) / size_words || wraps < 2)
+            fail($sformatf("%0d KiB ring: lap bit toggled %0d times in %0d words from offset %0d",
+                           size_kib, wraps, written, start % size_words));
+          $display("%0d KiB ring: %0d words in %0d bursts, %0d laps, WRITE_POINTER %h", size_kib,
+                   written, bursts, wraps, write_pointer);
+        end
       end
 
       // The host stops, region 0 fills and the framer is held back
