@@ -293,8 +293,11 @@ its reset value only with the device reset.
 The clock block has its own testbench (``make clocks-test``), which uses
 minimal stand-ins for EHXPLLL, ECLKSYNCB and CLKDIVF. The PLL stand-in locks
 after 100 steady input periods and loses lock after two missing ones, so the
-relock times it gives say nothing about the device. The testbench checks the
-following, each against the figures of this plan:
+relock times it gives say nothing about the device. Like the PLL model of the
+top-level testbench, it neither locks nor keeps lock while its VCO or
+phase-detector frequency lies outside the ranges of section 2, widened by
+0.1 %. The testbench checks the following, each against the figures of this
+plan:
 
 * power-up with every reset asserted and then released, and the first switch
   to ref one good time later;
@@ -305,7 +308,8 @@ following, each against the figures of this plan:
   decides, and the ts domain held 8 to 10 osc cycles after the selection
   changes;
 * a 100 ns gap that must not switch, references at 37 and 43 MHz that must be
-  kept, and at 30 and 50 MHz that must be dropped;
+  kept with both timing PLLs locked and no lock lost, and at 30 and 50 MHz
+  that must be dropped;
 * a good time that restarts when the reference drops again before it ends;
 * force_osc, manual selection, and the timing domains held in reset while
   their PLLs are unlocked, the ts domain from 64 to 68 osc cycles after the

@@ -5,7 +5,8 @@
 `timescale 1ns/1ps
 
 // --------------------------------------------------------------------------
-// EHXPLLL: locks after LOCK_EDGES steady input periods, free-runs on loss
+// EHXPLLL: locks after LOCK_EDGES steady input periods in range, free-runs
+// on loss
 // --------------------------------------------------------------------------
 
 module EHXPLLL #(
@@ -37,10 +38,20 @@ module EHXPLLL #(
   output logic CLKOP, CLKOS, CLKOS2, CLKOS3, LOCK, INTLOCK, REFCLK, CLKINTFB
 );
 
+  // Limits of the open toolchain's PLL calculator, with 0.1 % for drift, as
+  // in the top-level PLL model
+  localparam real VCO_MIN_MHZ = 400.0 * 0.999;
+  localparam real VCO_MAX_MHZ = 800.0 * 1.001;
+  localparam real PFD_MIN_MHZ = 3.125 * 0.999;
+  localparam real PFD_MAX_MHZ = 400.0 * 1.001;
+
   realtime last_edge = 0.0;
   realtime period    = 0.0;
   int      steady    = 0;
   logic    locked    = 1'b0;
+  bit      range_reported = 1'b0;
+  real     pfd_mhz   = 0.0;
+  real     vco_mhz   = 0.0;
 
   // test controls
   bit freeze_op = 1'b0;
@@ -52,15 +63,33 @@ module EHXPLLL #(
 
   wire held = (PLLRST_ENA == "ENABLED") && RST;
 
-  always @(posedge CLKI) begin
+  initial if (FEEDBK_PATH != "CLKOP") $fatal(1, "%m: only feedback from CLKOP is modelled");
+
+  always @(posedge CLKI) begin : measure
     realtime measured;
+    bit      repeated;
     measured = $realtime - last_edge;
-    if (last_edge > 0.0 && period > 0.0 && measured > 0.99 * period && measured < 1.01 * period)
-      steady = steady + 1;
-    else
-      steady = 0;
+    repeated = last_edge > 0.0 && period > 0.0 && measured > 0.99 * period && measured < 1.01 * period;
+    if (repeated) steady = steady + 1;
+    else          steady = 0;
     if (last_edge > 0.0) period = measured;
     last_edge = $realtime;
+
+    // Frequency range: no lock outside it, reported once a period repeats
+    if (period > 0.0) begin
+      pfd_mhz = 1000.0 / (period * CLKI_DIV);
+      vco_mhz = pfd_mhz * CLKFB_DIV * CLKOP_DIV;
+      if (vco_mhz < VCO_MIN_MHZ || vco_mhz > VCO_MAX_MHZ || pfd_mhz < PFD_MIN_MHZ || pfd_mhz > PFD_MAX_MHZ) begin
+        if (repeated && !range_reported)
+          $display("%m: VCO %0.3f MHz or PFD %0.3f MHz out of range, no lock", vco_mhz, pfd_mhz);
+        range_reported = range_reported || repeated;
+        locked         = 1'b0;
+        steady         = 0;
+      end else begin
+        range_reported = 1'b0;
+      end
+    end
+
     if (held) steady = 0;
     if (steady >= LOCK_EDGES) locked = 1'b1;
   end

@@ -394,13 +394,21 @@ module tb_clocks;
     check(value <= 1, $sformatf("100 ns gap gave %0d bad windows", value));
     check(ref_selected, "100 ns gap switched the selection");
 
-    // 37 MHz and 43 MHz stay within the tolerance of two edges.
+    // 37 MHz and 43 MHz stay within the tolerance of two edges, and the
+    // timing PLLs must stay locked to them.
+    reg_write(REG_LOCK_LOSSES, 32'd0);
     for (int i = 0; i < 2; i++) begin
       ref_half = (i == 0) ? 500.0 / 37.0 : 500.0 / 43.0;
       osc_cycles(2_000);
       check(ref_selected && ref_good, $sformatf("reference at %0d MHz rejected", (i == 0) ? 37 : 43));
+      check(timing_ready() && pll_locked[1:0] == 2'b11,
+            $sformatf("reference at %0d MHz: timing PLLs locked %b, relock state %s", (i == 0) ? 37 : 43,
+                      pll_locked[1:0], u_dut.u_select.state.name()));
+      reg_read(REG_LOCK_LOSSES, value);
+      check(value[15:0] == 16'd0, $sformatf("reference at %0d MHz: LOCK_LOSSES %h", (i == 0) ? 37 : 43, value));
     end
     ref_half = REF_HALF;
+    wait_ready(20_000.0, "relock after 43 MHz");
 
     // 30 MHz and 50 MHz are lost.
     for (int i = 0; i < 2; i++) begin
