@@ -132,7 +132,7 @@ unit:
 	python3 tools/run_checks.py --build $(BUILD) --jobs 6 $(UNIT_TESTS)
 
 # The CI frames; mixed_stall runs on its own because it is a known miss.
-SIM_RUNS := errors_drift dropped refloss resets reset_words
+SIM_RUNS := errors_drift dropped refloss resets reset_words ref_41mhz ref_43mhz
 
 sim:
 	BUILD_DIR=$(abspath $(BUILD))/tb JOBS=4 bash tests/top/run_ci.sh $(SIM_RUNS)

@@ -726,6 +726,7 @@ Option                Effect
 +resets=LIST          domains reset one at a time through RESET_REQUEST
 +phase_grid=N         bit phases per lane (section 3.2)
 +pll_lock_us          PLL lock time of the models
++ready_us=N           start-up on the reference checked within N us (section 3.4)
 +hits, +windows       output files: tapped hits, windows left out
 +records, +other      output files of the host model
 ====================  ===========================================================
@@ -792,6 +793,11 @@ outputs               no bridge, SDRAM, sensor or lamp output unknown after its 
 reset probes          after a reset through RESET_REQUEST, reads to the domain are
                       refused or answered with the register's reset value, and the first
                       strobe lands within 64 domain cycles of the release
+start-up on ref       with +ready_us, within that time of power-up STATUS of the clock
+                      block shows ref selected and good, no relock in progress and both
+                      timing PLLs locked, and every link is trained, or the run ends
+                      there; SWITCHES reads one switch to ref and none to osc after the
+                      switch and again at the end
 ====================  ===================================================================
 
 3.5 Record Comparison
@@ -830,6 +836,11 @@ dropped         gen_dropped                                       none
 refloss         refloss, 150,000 ticks, quiet time 36,000         none
 resets          gen_xray                                          ts, cluster, sdram and host resets
 reset_words     xray, 80,000 ticks                                word_left and word_right resets
+ref_41mhz       gen_tracks                                        reference at 41 MHz (+25,000 ppm),
+                                                                  start-up within 1,500 us
+ref_43mhz       gen_xray                                          reference at 43 MHz (+75,000 ppm),
+                                                                  oscillator +45 ppm, start-up
+                                                                  within 1,500 us
 ==============  ================================================  ==================================
 
 ``tests/top/run_full.sh`` generates a mixed stream of 44,000 ticks (1.1 ms)

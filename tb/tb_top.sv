@@ -16,6 +16,8 @@ module tb_top;
 
   localparam logic [15:0] RESET_REQUEST = 16'h0003;
   localparam logic [15:0] GOOD_TIME     = 16'h1001;
+  localparam logic [15:0] CLOCK_STATUS  = 16'h1002;
+  localparam logic [15:0] SWITCHES      = 16'h1003;
   localparam logic [15:0] SYNC_BOUNDARY = 16'h2002;
   localparam logic [15:0] SYNC_DELAY    = 16'h2003;
   localparam logic [15:0] TIME_LOW      = 16'h2000;
@@ -1005,6 +1007,7 @@ module tb_top;
   string  reset_list = "";
   int     seed = 1;
   real    timeout_us = 20_000.0;
+  real    ready_us = 0.0;
   longint ready_tick;
   realtime start_wall;
 
@@ -1077,6 +1080,46 @@ module tb_top;
         last_walk   = int'(changed[i].walk);
         next_tot    = changed[i].tot + 1;
       end
+    end
+  endtask
+
+  // With +ready_us the board must select the reference, leave the relock
+  // with both timing PLLs locked and train every link within that time of
+  // power-up, or the run ends there. SWITCHES is read again at the end.
+  task automatic start_on_reference();
+    logic [31:0] status;
+    logic [31:0] switches;
+    realtime     limit;
+    limit = ready_us * 1000.0;
+
+    // Switch to ref
+    read_register(CLOCK_STATUS, status);
+    while (status[0] !== 1'b1 && $realtime < limit) begin
+      #2us;
+      read_register(CLOCK_STATUS, status);
+    end
+    check(status[0] === 1'b1, $sformatf("reference not selected %0.0f us after power-up, STATUS %h", ready_us, status));
+    read_register(SWITCHES, switches);
+    check(switches == 32'h0001_0000, $sformatf("SWITCHES %h after the first switch, expected 00010000", switches));
+    if (status[0] === 1'b1) note($sformatf("reference selected, STATUS %h", status));
+
+    // Relock on ref
+    while ((status[2] !== 1'b0 || status[5:4] !== 2'b11) && $realtime < limit) begin
+      #2us;
+      read_register(CLOCK_STATUS, status);
+    end
+    check(status[2:0] === 3'b011 && status[5:4] === 2'b11,
+          $sformatf("relock on the reference not ended %0.0f us after power-up, STATUS %h", ready_us, status));
+    if (status[2:0] === 3'b011) note($sformatf("relock ended, STATUS %h", status));
+
+    // Link training
+    while (dut.link_trained !== 8'hFF && $realtime < limit) #1us;
+    check(dut.link_trained === 8'hFF, $sformatf("links trained %b %0.0f us after power-up", dut.link_trained, ready_us));
+
+    if (checks_failed != 0) begin
+      $display("simulated %0.1f us", $realtime / 1000.0);
+      $display("tb_top: %0d checks passed, %0d failed", checks_passed, checks_failed);
+      $fatal(1, "board not running on the reference");
     end
   endtask
 
@@ -1334,6 +1377,12 @@ module tb_top;
       check(found, $sformatf("no epoch record for the sync sent at board time %0d", epochs_expected[i]));
     end
 
+    // Reference kept through the run
+    if (ready_us > 0.0) begin
+      read_register(SWITCHES, value);
+      check(value == 32'h0001_0000, $sformatf("SWITCHES %h at the end, expected 00010000", value));
+    end
+
     check(unknown_outputs == 0, $sformatf("%0d samples of unknown control outputs after reset", unknown_outputs));
     check(bridge_errors == 0, $sformatf("bridge model counted %0d errors", bridge_errors));
     check(sdram_errors == 0, $sformatf("SDRAM model counted %0d errors", sdram_errors));
@@ -1369,6 +1418,7 @@ module tb_top;
     void'($value$plusargs("errors=%d", errors_per_sensor));
     void'($value$plusargs("resets=%s", reset_list));
     void'($value$plusargs("timeout_us=%f", timeout_us));
+    void'($value$plusargs("ready_us=%f", ready_us));
     void'($value$plusargs("phase_grid=%d", phase_grid));
     void'($urandom(seed));
 
@@ -1381,6 +1431,7 @@ module tb_top;
     wait (dut.rst_host === 1'b0);
     #1us;
     configure();
+    if (ready_us > 0.0) start_on_reference();
     wait_ready();
     offset = (((ready_tick + 64) >> slice_shift) + 1) << slice_shift;
     note($sformatf("ready at board time %0d, stimulus tick 0 is board time %0d", ready_tick, offset));

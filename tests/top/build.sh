@@ -101,7 +101,7 @@ run_test() {
 
     if [ $status -ne 0 ] || ! grep -q '^tb_top: .* 0 failed' "$out.log"; then
         echo "FAIL $name: testbench (exit status $status), see $out.log"
-        grep -m 6 '^FAIL' "$out.log"
+        grep -m 6 '^FAIL\|%Error\|%Fatal' "$out.log"
         echo "$(grep -c 'violation' "$out.log") errors reported by the bridge and SDRAM models"
         return 1
     fi
