@@ -1121,10 +1121,14 @@ The tests and what each checks are given in the following table.
 Module            Checks
 ================  ==============================================================
 wf_async_fifo     random valid and ready on unrelated clocks, depths 16 and 512;
-                  every word read once in order; none taken or offered while a
-                  side is in reset; resets of either or both sides at a random
-                  instant in mid-traffic; the first word after each reset taken
-                  and delivered within ten periods of the slower clock; a
+                  every word read once in order; none taken or offered while
+                  its own side is in reset, nor once three cycles have passed
+                  since the other side's reset began; words taken in those
+                  cycles lost, and words read in them written before the
+                  reset; resets of either or both sides at a random instant in
+                  mid-traffic, and a second reset during the flush of the
+                  first; the first word after each reset taken within 18
+                  periods of the slower clock and delivered within ten; a
                   stopped reader refused only after at least the depth
 wf_reg_cdc        reads and writes with one strobe each; back to back from the
                   cycle of each done; a domain in reset refused at once without

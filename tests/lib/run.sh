@@ -40,7 +40,7 @@ case_run() {
   fi
 }
 
-fifo_files="$lib/wf_sync_bits.sv $lib/wf_reset_sync.sv $lib/wf_async_fifo.sv $tests/tb_async_fifo.sv"
+fifo_files="$lib/wf_sync_bits.sv $lib/wf_async_fifo.sv $tests/tb_async_fifo.sv"
 cdc_files="$root/rtl/pkg/wf_pkg.sv $lib/wf_sync_bits.sv $lib/wf_reg_cdc.sv $tests/tb_reg_cdc.sv"
 time_files="$lib/wf_sync_bits.sv $lib/wf_time_cross.sv $tests/tb_time_cross.sv"
 pulse_files="$lib/wf_sync_bits.sv $lib/wf_reset_sync.sv $lib/wf_pulse_sync.sv $tests/tb_pulse_sync.sv"
@@ -154,10 +154,10 @@ if [ "$1" = only ]; then
   "$2"_cases
 elif [ "$1" = mutants ]; then
   rm -f "$build"/baseline_*
-  mutant 1 wf_async_fifo.sv fifo "assign wr_ready         = wr_peer_up && (wr_level" \
-    "assign wr_ready         = (wr_level"
-  mutant 2 wf_async_fifo.sv fifo "(wr_level != pointer_t'(DEPTH))" "(wr_level <= pointer_t'(DEPTH))"
-  mutant 3 wf_async_fifo.sv fifo ".clk(rd_clk), .rst_in(any_rst)" ".clk(rd_clk), .rst_in(rd_rst)"
+  mutant 1 wf_async_fifo.sv fifo "wr_room <= wr_run && (wr_level" "wr_room <= (wr_level"
+  mutant 2 wf_async_fifo.sv fifo "(wr_level <= pointer_t'(DEPTH - 2))" "(wr_level <= pointer_t'(DEPTH))"
+  mutant 3 wf_async_fifo.sv fifo "assign zero = (request && peer_ack_seen) || peer_request_seen;" \
+    "assign zero = peer_request_seen;"
   mutant 4 wf_async_fifo.sv fifo "return value ^ (value >> 1);" "return value;"
   mutant 5 wf_reg_cdc.sv cdc "wait_count == 8'(TIMEOUT)" "wait_count == 8'(TIMEOUT - 100)"
   mutant 6 wf_reg_cdc.sv cdc "if (dom_in_reset || ack_at_host) begin" "if (1'b0) begin" \

@@ -66,18 +66,30 @@ module tb_async_fifo #(
   // ==========================================================================
 
   logic [WIDTH-1:0] expected [$];
+  int      expected_epoch [$];
   int      failures      = 0;
   longint  written       = 0;
   longint  read_count    = 0;
+  longint  lost_writes   = 0;
+  longint  late_reads    = 0;
   int      resets        = 0;
   int      first_checks  = 0;
   int      full_seen     = 0;
-  bit      in_reset      = 1'b1;
   realtime released_at   = 0.0;
+  realtime worst_resume  = 0.0;
   bit      capture_first = 1'b0;
   bit      first_pending = 1'b0;
   logic [WIDTH-1:0] first_word;
   realtime first_written;
+
+  // A side sees the other's reset within three cycles of its own clock, and
+  // only in those cycles may it still take a transfer. Words written then
+  // are lost, and words read then are words written before the reset.
+  localparam int SEEN_CYCLES = 3;
+
+  int write_epoch  = 0;
+  int write_window = 0;
+  int read_window  = 0;
 
   function automatic void fail(input string text);
     failures++;
@@ -87,6 +99,15 @@ module tb_async_fifo #(
   // The slower clock sets the bounds after a reset and for a word's passage
   function automatic real slow_period();
     return (wr_period > rd_period) ? wr_period : rd_period;
+  endfunction
+
+  // Words written before the latest write reset are dropped once the read
+  // side has seen that reset
+  function automatic void drop_old_words();
+    while (expected.size() != 0 && expected_epoch[0] < write_epoch) begin
+      void'(expected.pop_front());
+      void'(expected_epoch.pop_front());
+    end
   endfunction
 
   // Write side: a word stays offered until it is taken
@@ -100,19 +121,29 @@ module tb_async_fifo #(
   always @(posedge wr_clk) begin
     if (wr_level > DEPTH) fail($sformatf("write level %0d above the depth", wr_level));
     if (wr_valid && wr_ready) begin
-      if (wr_rst || rd_rst) fail("write taken while a side is in reset");
-      expected.push_back(wr_data);
-      written++;
-      if (expected.size() > DEPTH + 2)
-        fail($sformatf("%0d words held, more than the depth and two stages", expected.size()));
-      if (capture_first) begin
-        capture_first = 1'b0;
-        first_word    = wr_data;
-        first_written = $realtime;
-        first_pending = 1'b1;
+      if (wr_rst) begin
+        fail("write taken while the write side is in reset");
+      end else if (write_window > 0) begin
+        lost_writes++;
+      end else if (rd_rst) begin
+        fail("write taken after the write side has seen the read reset");
+      end else begin
+        expected.push_back(wr_data);
+        expected_epoch.push_back(write_epoch);
+        written++;
+        if (expected.size() > DEPTH + 2)
+          fail($sformatf("%0d words held, more than the depth and two stages", expected.size()));
+        if (capture_first) begin
+          capture_first = 1'b0;
+          first_word    = wr_data;
+          first_written = $realtime;
+          first_pending = 1'b1;
+          if ($realtime - released_at > worst_resume) worst_resume = $realtime - released_at;
+        end
       end
       wr_valid <= 1'b0;
     end
+    if (write_window > 0) write_window--;
     if ((!wr_valid || wr_ready) && writer_on && !wr_rst && ($urandom % 100) < write_percent) begin
       wr_valid   <= 1'b1;
       wr_data    <= next_value;
@@ -122,14 +153,16 @@ module tb_async_fifo #(
 
   always @(posedge rd_clk) begin
     if (rd_level > DEPTH) fail($sformatf("read level %0d above the depth", rd_level));
-    if (rd_valid && (wr_rst || rd_rst)) fail("read data offered while a side is in reset");
+    if (rd_valid && rd_rst) fail("read data offered while the read side is in reset");
     if (rd_valid && rd_ready) begin
       if (expected.size() == 0) begin
         fail($sformatf("word %h read from an empty FIFO", rd_data));
       end else begin
         if (rd_data !== expected[0])
           fail($sformatf("read %h, expected %h", rd_data, expected[0]));
+        if (expected_epoch[0] < write_epoch) late_reads++;
         void'(expected.pop_front());
+        void'(expected_epoch.pop_front());
       end
       read_count++;
       if (first_pending && rd_data === first_word) begin
@@ -139,6 +172,10 @@ module tb_async_fifo #(
           fail($sformatf("first word after a reset took %0.1f ns", $realtime - first_written));
       end
     end
+    if (read_window > 0) begin
+      read_window--;
+      if (read_window == 0) drop_old_words();
+    end
     rd_ready <= !reader_off && (reader_forced || ($urandom % 100) < read_percent);
   end
 
@@ -147,7 +184,8 @@ module tb_async_fifo #(
   // ==========================================================================
 
   // Either side is reset asynchronously at a random instant and released on
-  // its own clock edge. The FIFO is empty from the assertion onwards.
+  // its own clock edge. A read reset empties the FIFO at once. A write reset
+  // empties it once the read side has seen it.
   function automatic bit near_edge(input realtime at, input real period, input real offset);
     real phase;
     phase = (at - offset) - $floor((at - offset) / (period / 2.0)) * (period / 2.0);
@@ -160,9 +198,16 @@ module tb_async_fifo #(
     while (near_edge($realtime + wait_time, wr_period, wr_period * 0.37) ||
            near_edge($realtime + wait_time, rd_period, rd_period * 0.71));
     #(wait_time);
-    if (write_side) wr_rst = 1'b1;
-    else            rd_rst = 1'b1;
-    expected.delete();
+    if (write_side) begin
+      wr_rst = 1'b1;
+      write_epoch++;
+      read_window = SEEN_CYCLES;
+    end else begin
+      rd_rst = 1'b1;
+      expected.delete();
+      expected_epoch.delete();
+      write_window = SEEN_CYCLES;
+    end
     capture_first = 1'b0;
     first_pending = 1'b0;
     resets++;
@@ -171,18 +216,19 @@ module tb_async_fifo #(
     #0.1;
     if (write_side) wr_rst = 1'b0;
     else            rd_rst = 1'b0;
+    released_at = $realtime;
   endtask
 
-  // After both resets end, the next word offered must be taken and delivered
-  // within ten periods of the slower clock each
+  // After the resets end, the next word offered must be taken within
+  // RESUME_CYCLES periods of the slower clock, and delivered within ten
+  localparam int RESUME_CYCLES = 18;
+
   task automatic first_transfer();
-    realtime start;
     reader_forced = 1'b1;
     write_percent = 100;
     capture_first = 1'b1;
-    start         = $realtime;
     while (capture_first) begin
-      if ($realtime - start > 10.0 * slow_period() + 10.0 * wr_period) begin
+      if ($realtime - released_at > RESUME_CYCLES * slow_period()) begin
         fail("no write taken after a reset");
         capture_first = 1'b0;
       end
@@ -223,22 +269,31 @@ module tb_async_fifo #(
     #0.1 wr_rst = 1'b0;
     repeat (3) @(posedge rd_clk);
     #0.1 rd_rst = 1'b0;
+    released_at = $realtime;
     first_transfer();
 
     for (int round = 0; round < rounds; round++) begin
       repeat (50 + $urandom % 400) @(posedge wr_clk);
       write_percent = 20 + $urandom % 80;
       read_percent  = 20 + $urandom % 80;
-      case (round % 4)
+      case (round % 5)
         0: reset_side(1'b1, 1 + $urandom % 12);
         1: reset_side(1'b0, 1 + $urandom % 12);
         2: fork
              reset_side(1'b1, 1 + $urandom % 12);
              reset_side(1'b0, 1 + $urandom % 12);
            join
+        // A second reset while the flush of the first is still under way
+        3: begin
+             bit first_side;
+             first_side = $urandom % 2;
+             reset_side(first_side, 1 + $urandom % 4);
+             #(($urandom % 200) / 10.0 * slow_period());
+             reset_side($urandom % 2, 1 + $urandom % 4);
+           end
         default: fill_check();
       endcase
-      if (round % 4 != 3) first_transfer();
+      if (round % 5 != 4) first_transfer();
     end
 
     // Drain
@@ -251,8 +306,9 @@ module tb_async_fifo #(
       fail($sformatf("too little traffic: %0d words, %0d first transfers, %0d fills", written,
                      first_checks, full_seen));
 
-    $display("tb_async_fifo: depth %0d, write %0.3f ns, read %0.3f ns: %0d words, %0d resets, %0d first transfers, %0d fills, %0d failures",
-             DEPTH, wr_period, rd_period, written, resets, first_checks, full_seen, failures);
+    $display("tb_async_fifo: depth %0d, write %0.3f ns, read %0.3f ns: %0d words, %0d resets, %0d first transfers, %0d fills, %0d lost and %0d late across resets, slowest resume %0.1f slow periods, %0d failures",
+             DEPTH, wr_period, rd_period, written, resets, first_checks, full_seen, lost_writes,
+             late_reads, worst_resume / slow_period(), failures);
     if (failures == 0) $display("tb_async_fifo PASS");
     else               $display("tb_async_fifo FAIL");
     $finish;
