@@ -264,9 +264,10 @@ region in bits 27:26, the length in words in bits 25:16 and the sequence number
 in bits 15:0. Sequence numbers count per region from 0 after an sdram reset.
 
 The host buffer passes a packet to the bridge only when it holds the packet
-whole. After the bridge takes the last word it waits for ``pkt_done``, flips a
-toggle that crosses to the sdram domain, and reports itself ready again. The
-done is registered after its gate against the host reset view. The reader
+whole. After the bridge takes the last word it waits for ``pkt_done``, reports
+itself ready again and flips a toggle, which has no reset, a cycle later. The
+toggle crosses to the sdram domain, where the done is registered after its
+gate against the host reset view. The reader
 takes it in R_WAIT, where it advances the sequence number and decides the
 commit, and commits the read pointer and the counters in the next cycle
 (R_DONE). Only then does it form the next packet. A host reset in the cycle of
@@ -294,11 +295,13 @@ testbench.
    identify a copy, because numbering restarts at 0 after an sdram reset and a
    cancelled packet can reuse a number (test ``sdram_reset_seq0``). A packet
    numbered 0 that is not a copy starts a new count.
-4. The sdram side ignores the done crossing while it sees the host reset, and
-   its view of that reset is released three sdram cycles after the host reset
-   ends, after the toggle has crossed. Otherwise the toggle that the reset
-   clears is read as a done, and a packet the host never received is committed
-   (test ``host_reset_after_done``).
+4. A host reset must never make a done. The models found a toggle that the
+   reset clears read as a done, which commits a packet the host never
+   received (test ``host_reset_after_done``). The done toggle therefore has no
+   reset, and the decision to flip it is registered with a reset, so a host
+   reset neither flips it nor takes back a flip already decided. The sdram
+   side also drops a done that arrives while it sees the host reset, and the
+   reader sends that packet again whole.
 5. After an sdram reset the done crossing is ignored for three cycles while its
    synchronizer settles. The SDRAM start-up takes longer, so no real done can
    fall in that window.
@@ -341,7 +344,12 @@ of read bursts, the register in front of the read FIFO and region 1. It runs in
 two parts, one with an enable write and a host reset and one with a host reset
 and an sdram reset, because all three together exceed five minutes. Neither
 model covers base and size changes, counter saturation or the record FIFO
-crossing.
+crossing. The message model still clears the done toggle with the host reset
+and lets the sdram side see that reset in the same instant, so it does not
+cover the cycles before the sdram side sees the reset. The unit testbench
+catches a toggle cleared by the host reset only together with a missing gate,
+because in simulation the gate's view of the reset and the toggle cross in the
+same cycles.
 
 6 Resets
 ========
@@ -352,20 +360,41 @@ table.
 =========  ===================================================================
 Domain     Effect on the ring buffer
 =========  ===================================================================
-cluster    the record FIFO is flushed, and records in it are lost, the one
-           being staged included
+cluster    the record FIFO is flushed once the sdram side sees the reset;
+           records it takes before then are staged, and the others are lost
+           with a record whose staging the flush cuts
 sdram      the SDRAM is started again, both regions are emptied and return
            to their reset settings, sequence numbers restart at 0, and the
-           record and read FIFOs are flushed; a packet whole in the host
-           buffer is still delivered without a done
+           record and read FIFOs are flushed; records that the record FIFO
+           takes before its cluster side sees the reset are lost; a packet
+           whole in the host buffer is still delivered without a done
 host       the read FIFO and the host buffer are flushed and the packet in
            flight is abandoned; the read pointer has not moved, so the same
            packet is sent again
 =========  ===================================================================
 
-No port takes a transfer while the logic behind it is in reset. The record
-FIFO refuses records while either side is in reset, and registers answer from
-the first cycle after the sdram reset ends.
+No port takes a transfer while the logic behind it is in reset, and
+registers answer from the first cycle after the sdram reset ends. Each domain
+sees the reset of another only through synchronizers of its own clock, two or
+three cycles after it begins. The record and read FIFOs stop and flush as the
+Functional Specification describes in section 9, and take transfers again at
+most 18 cycles of the slower clock after the later reset ends.
+
+The sdram side sees the host reset through ``host_view``, a level
+synchronizer on rst_host, and the host side sees the sdram reset through
+``sdram_view``, a level synchronizer on rst_sdram. Both read as reset while
+their own domain is in reset and for two cycles after. Until ``host_view``
+rises the reader goes on, so it may still form a packet, write words into the
+read FIFO or take a done that was flipped before the reset. The words are
+lost with the flush, and the packet is abandoned when the view rises and sent
+again once it falls and the read FIFO is up. Until ``sdram_view`` rises the
+host buffer may still take words that the sdram side wrote before its reset.
+The view then drops a partial packet, and a whole packet is delivered without
+a done, as rule 6 of section 5 requires. A level synchronizer catches only a
+reset longer than two cycles of its clock, which every host and sdram reset
+is, because a request holds a domain reset for 16 osc cycles and a lock loss
+holds the sdram reset for at least one osc cycle and three sdram cycles
+(Wainfleet DAQ Clock and Reset Plan, section 6).
 
 7 Clock Crossings
 =================
@@ -375,14 +404,15 @@ The crossings of the unit are listed in the following table.
 ===================  ===============  ==========================================
 Crossing             Domains          Synchronizer
 ===================  ===============  ==========================================
-record FIFO          cluster to       wf_ring_records, Gray pointers as in
-                     sdram            wf_async_fifo
-read FIFO            sdram to host    wf_async_fifo, Gray pointers
-packet done          host to sdram    toggle, two flip-flops, gated by the host
-                                      reset view
+record FIFO          cluster to       wf_ring_records, Gray pointers and flush
+                     sdram            handshake as in wf_async_fifo
+read FIFO            sdram to host    wf_async_fifo, Gray pointers, flush
+                                      handshake
+packet done          host to sdram    toggle without reset, two flip-flops,
+                                      gated by the host reset view
 host buffer ready    host to sdram    level, two flip-flops
-host reset view      host to sdram    wf_reset_sync on rst_host
-sdram reset view     sdram to host    wf_reset_sync on rst_sdram
+host reset view      host to sdram    level, two flip-flops on rst_host
+sdram reset view     sdram to host    level, two flip-flops on rst_sdram
 read capture         capture to       same frequency, fixed phase
                      sdram
 ===================  ===============  ==========================================
@@ -446,7 +476,7 @@ RTL were each caught, as listed in the following table.
 Planted fault                                      Caught by
 =================================================  =================================
 orphan done passed on                              ``orphan``
-done crossing not gated by the host reset          ``host_reset_after_done``
+done toggle reset by the host, crossing not gated  ``host_reset_after_done``
 writer not held back by a cancelled packet         ``enable_during_packet``
 emptying not cancelling a write burst              ``enable_during_burst``
 free space ignored by the writer                   ``hold_done_full``, ``full``

@@ -164,17 +164,23 @@ module wf_ring #(
   logic [1:0] arming;
   logic       done_pulse;
 
-  // Asserted in the same instant as the host reset and held three sdram
-  // cycles after it, longer than the toggle takes to cross.
-  wf_reset_sync u_host_view (.clk(clk_sdram), .rst_in(rst_host), .rst_out(host_view));
+  // The host reset is seen two or three sdram cycles late, through two
+  // flip-flops. The done toggle has no reset, so the reset itself makes no
+  // toggle change.
+  wf_sync_bits #(.RESET_VALUE(1'b1)) u_host_view (
+    .clk (clk_sdram),
+    .rst (rst_sdram),
+    .d   (rst_host),
+    .q   (host_view)
+  );
 
   wf_sync_bits u_ready_sync (.clk(clk_sdram), .rst(rst_sdram), .d(host_ready_host), .q(host_ready));
   wf_sync_bits u_done_sync  (.clk(clk_sdram), .rst(rst_sdram), .d(done_toggle), .q(toggle_synced));
 
   // After an sdram reset the synchronizer starts from zero, so its first
-  // cycles are ignored while it settles on the host toggle.
-  // The pulse is registered after the reset gate. A done that passed the
-  // gate was toggled before the host reset, so it may still commit.
+  // cycles are ignored while it settles on the host toggle. A done that
+  // arrives while the host reset is seen is dropped, and its packet is sent
+  // again.
   always_ff @(posedge clk_sdram or posedge rst_sdram) begin
     if (rst_sdram) begin
       arming      <= 2'd3;
@@ -259,7 +265,12 @@ module wf_ring #(
 
   logic sdram_view;
 
-  wf_reset_sync u_sdram_view (.clk(clk_host), .rst_in(rst_sdram), .rst_out(sdram_view));
+  wf_sync_bits #(.RESET_VALUE(1'b1)) u_sdram_view (
+    .clk (clk_host),
+    .rst (rst_host),
+    .d   (rst_sdram),
+    .q   (sdram_view)
+  );
 
   wf_ring_host u_host (
     .clk         (clk_host),

@@ -390,10 +390,10 @@ module wf_ring_core (
   logic       host_ok;
   logic       done_expected;
 
-  // The read FIFO refuses words only while one of its sides is in reset,
-  // because it holds a whole packet. Its ready is therefore registered and
-  // used only to start a packet, and a word lost to a host reset is covered
-  // by the abandonment that the same reset causes.
+  // The read FIFO refuses words only during the flush that a reset of either
+  // side starts, because it holds a whole packet. Its ready is therefore
+  // registered and used only to start a packet. A word refused or flushed for
+  // a host reset is covered by the abandonment that the same reset causes.
   logic fifo_up;
 
   always_ff @(posedge clk or posedge rst) begin

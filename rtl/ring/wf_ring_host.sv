@@ -5,10 +5,12 @@
 // A packet is passed to the bridge only once it is whole in this buffer, so
 // an sdram reset can never cut a packet that the bridge has started.
 
+// The done toggle has no reset and starts from its configuration value.
+/* verilator lint_off PROCASSINIT */
 module wf_ring_host (
   input  logic        clk,
   input  logic        rst,
-  input  logic        sdram_view,     // sdram reset seen in this domain
+  input  logic        sdram_view,     // sdram reset, synchronized to this clock
 
   input  logic        word_valid,
   output logic        word_ready,
@@ -32,6 +34,8 @@ module wf_ring_host (
   logic [8:0]  words;
   logic [8:0]  send_index;
   logic        orphan;
+  logic        done_flip;
+  logic        toggle = 1'b0;
 
   assign word_ready = (state == B_IDLE || state == B_FILL) && !sdram_view;
 
@@ -79,9 +83,10 @@ module wf_ring_host (
       orphan      <= 1'b0;
       fetch_valid <= 1'b0;
       pkt_valid   <= 1'b0;
-      done_toggle <= 1'b0;
+      done_flip   <= 1'b0;
       ready       <= 1'b1;
     end else begin
+      done_flip <= 1'b0;
       if (fetch)      fetch_valid <= 1'b1;
       else if (stage_take) fetch_valid <= 1'b0;
       if (stage_take) pkt_valid <= fetch_valid;
@@ -121,7 +126,7 @@ module wf_ring_host (
         // never sent it.
         B_DONE: begin
           if (pkt_done) begin
-            if (!orphan && !sdram_view) done_toggle <= ~done_toggle;
+            done_flip  <= !orphan && !sdram_view;
             fill_index <= '0;
             state      <= B_IDLE;
             ready      <= 1'b1;
@@ -135,4 +140,14 @@ module wf_ring_host (
     end
   end
 
+  // The toggle flips a cycle after the done is decided. A host reset clears
+  // the decision and leaves the toggle alone, so the reset neither makes a
+  // done nor takes one back that was already sent.
+  always_ff @(posedge clk) begin
+    if (done_flip) toggle <= ~toggle;
+  end
+
+  assign done_toggle = toggle;
+
 endmodule
+/* verilator lint_on PROCASSINIT */

@@ -2,10 +2,13 @@
 // wf_ring_records.sv : record FIFO, cluster to sdram, read in place
 // ============================================================================
 
-// The reset and pointer scheme is that of wf_async_fifo. The read side has
-// no output register: the head record is read from the LUT RAM where it
-// stands and stays there until it is popped.
+// The reset, flush and pointer scheme is that of wf_async_fifo, whose file
+// also holds the flush handshake. The read side has no output register: the
+// head record is read from the LUT RAM where it stands and stays there until
+// it is popped.
 
+// The Gray pointers have no reset and start from their configuration value.
+/* verilator lint_off PROCASSINIT */
 module wf_ring_records #(
   parameter int WIDTH      = 97,
   parameter int ADDR_WIDTH = 4
@@ -37,23 +40,42 @@ module wf_ring_records #(
     return value;
   endfunction
 
+  function automatic pointer_t gray_step(input pointer_t gray);
+    return to_gray(from_gray(gray) + 1'b1);
+  endfunction
+
   // --------------------------------------------------------------------------
-  // Combined reset
+  // Flush handshake
   // --------------------------------------------------------------------------
 
-  logic any_rst;
-  logic wr_side_rst;
-  logic rd_side_rst;
-  logic wr_peer_up;
-  logic rd_peer_up;
+  pointer_t wr_gray = '0;
+  pointer_t rd_gray = '0;
+  logic     wr_request, wr_ack, wr_zero, wr_run;
+  logic     rd_request, rd_ack, rd_zero, rd_run;
 
-  assign any_rst = wr_rst | rd_rst;
+  wf_fifo_flush u_wr_flush (
+    .clk          (wr_clk),
+    .rst          (wr_rst),
+    .peer_request (rd_request),
+    .peer_ack     (rd_ack),
+    .gray_zero    (wr_gray == '0),
+    .request      (wr_request),
+    .ack          (wr_ack),
+    .zero         (wr_zero),
+    .run          (wr_run)
+  );
 
-  wf_reset_sync u_wr_rst (.clk(wr_clk), .rst_in(any_rst), .rst_out(wr_side_rst));
-  wf_reset_sync u_rd_rst (.clk(rd_clk), .rst_in(any_rst), .rst_out(rd_side_rst));
-
-  wf_sync_bits u_wr_peer (.clk(wr_clk), .rst(wr_side_rst), .d(~rd_side_rst), .q(wr_peer_up));
-  wf_sync_bits u_rd_peer (.clk(rd_clk), .rst(rd_side_rst), .d(~wr_side_rst), .q(rd_peer_up));
+  wf_fifo_flush u_rd_flush (
+    .clk          (rd_clk),
+    .rst          (rd_rst),
+    .peer_request (wr_request),
+    .peer_ack     (wr_ack),
+    .gray_zero    (rd_gray == '0),
+    .request      (rd_request),
+    .ack          (rd_ack),
+    .zero         (rd_zero),
+    .run          (rd_run)
+  );
 
   // --------------------------------------------------------------------------
   // Storage
@@ -69,24 +91,27 @@ module wf_ring_records #(
   // --------------------------------------------------------------------------
 
   pointer_t wr_pointer;
-  pointer_t wr_gray;
-  pointer_t rd_gray;
   pointer_t rd_gray_at_wr;
   pointer_t rd_pointer_at_wr;
   pointer_t wr_level;
   logic     wr_fire;
+  logic     wr_commit;
 
-  always_ff @(posedge wr_clk or posedge wr_side_rst) begin
-    if (wr_side_rst) rd_pointer_at_wr <= '0;
-    else             rd_pointer_at_wr <= from_gray(rd_gray_at_wr);
-  end
+  wf_sync_bits #(.WIDTH(ADDR_WIDTH + 1)) u_rd_gray_sync (
+    .clk (wr_clk),
+    .rst (1'b0),
+    .d   (rd_gray),
+    .q   (rd_gray_at_wr)
+  );
+
+  always_ff @(posedge wr_clk) rd_pointer_at_wr <= from_gray(rd_gray_at_wr);
 
   assign wr_level = wr_pointer - rd_pointer_at_wr;
 
   // Registered room with one entry of margin, as in wf_async_fifo
-  always_ff @(posedge wr_clk or posedge wr_side_rst) begin
-    if (wr_side_rst) wr_ready <= 1'b0;
-    else             wr_ready <= wr_peer_up && (wr_level <= pointer_t'(DEPTH - 2));
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) wr_ready <= 1'b0;
+    else        wr_ready <= wr_run && (wr_level <= pointer_t'(DEPTH - 2));
   end
 
   assign wr_fire = wr_valid && wr_ready;
@@ -98,22 +123,21 @@ module wf_ring_records #(
     end
   end
 
-  always_ff @(posedge wr_clk or posedge wr_side_rst) begin
-    if (wr_side_rst) begin
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) begin
       wr_pointer <= '0;
-      wr_gray    <= '0;
-    end else if (wr_fire) begin
-      wr_pointer <= wr_pointer + 1'b1;
-      wr_gray    <= to_gray(wr_pointer + 1'b1);
+      wr_commit  <= 1'b0;
+    end else begin
+      wr_commit <= wr_fire;
+      if (!wr_run)      wr_pointer <= '0;
+      else if (wr_fire) wr_pointer <= wr_pointer + 1'b1;
     end
   end
 
-  wf_sync_bits #(.WIDTH(ADDR_WIDTH + 1)) u_rd_gray_sync (
-    .clk (wr_clk),
-    .rst (wr_side_rst),
-    .d   (rd_gray),
-    .q   (rd_gray_at_wr)
-  );
+  always_ff @(posedge wr_clk) begin
+    if (wr_zero)        wr_gray <= '0;
+    else if (wr_commit) wr_gray <= gray_step(wr_gray);
+  end
 
   // --------------------------------------------------------------------------
   // Read side: the head is read in place
@@ -122,26 +146,38 @@ module wf_ring_records #(
   pointer_t rd_pointer;
   pointer_t rd_pointer_next;
   logic     rd_region;
+  logic     rd_step;
   pointer_t wr_gray_at_rd;
   pointer_t wr_pointer_at_rd;
 
-  always_ff @(posedge rd_clk or posedge rd_side_rst) begin
-    if (rd_side_rst) wr_pointer_at_rd <= '0;
-    else             wr_pointer_at_rd <= from_gray(wr_gray_at_rd);
-  end
+  wf_sync_bits #(.WIDTH(ADDR_WIDTH + 1)) u_wr_gray_sync (
+    .clk (rd_clk),
+    .rst (1'b0),
+    .d   (wr_gray),
+    .q   (wr_gray_at_rd)
+  );
 
-  assign rd_pointer_next = rd_pointer + pointer_t'(rd_pop && rd_valid);
+  always_ff @(posedge rd_clk) wr_pointer_at_rd <= from_gray(wr_gray_at_rd);
 
-  always_ff @(posedge rd_clk or posedge rd_side_rst) begin
-    if (rd_side_rst) begin
+  assign rd_step         = rd_pop && rd_valid;
+  assign rd_pointer_next = rd_pointer + pointer_t'(rd_step);
+
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst) begin
       rd_pointer <= '0;
-      rd_gray    <= '0;
+      rd_valid   <= 1'b0;
+    end else if (!rd_run) begin
+      rd_pointer <= '0;
       rd_valid   <= 1'b0;
     end else begin
       rd_pointer <= rd_pointer_next;
-      rd_gray    <= to_gray(rd_pointer_next);
-      rd_valid   <= rd_peer_up && (wr_pointer_at_rd != rd_pointer_next);
+      rd_valid   <= (wr_pointer_at_rd != rd_pointer_next);
     end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_zero)      rd_gray <= '0;
+    else if (rd_step) rd_gray <= gray_step(rd_gray);
   end
 
   always_ff @(posedge rd_clk) begin
@@ -150,11 +186,5 @@ module wf_ring_records #(
 
   assign rd_data = {rd_region, memory[rd_pointer[ADDR_WIDTH-1:0]]};
 
-  wf_sync_bits #(.WIDTH(ADDR_WIDTH + 1)) u_wr_gray_sync (
-    .clk (rd_clk),
-    .rst (rd_side_rst),
-    .d   (wr_gray),
-    .q   (wr_gray_at_rd)
-  );
-
 endmodule
+/* verilator lint_on PROCASSINIT */

@@ -329,6 +329,21 @@ module tb_ring;
     sequence_free[region] = 1'b1;
   endtask
 
+  // An sdram reset loses the records sent so far and those that the record
+  // FIFO takes in the three cluster cycles before its write side sees the
+  // reset
+  task automatic allow_sdram_reset_loss();
+    allow_loss(0);
+    allow_loss(1);
+    fork
+      begin
+        repeat (4) @(posedge clk_cluster);
+        allow_loss(0);
+        allow_loss(1);
+      end
+    join_none
+  endtask
+
   task automatic send(input int region0, input int region1);
     target[0] += region0;
     target[1] += region1;
@@ -376,8 +391,7 @@ module tb_ring;
   task automatic sdram_reset(input int cycles);
     @(negedge clk_sdram);
     rst_sdram = 1'b1;
-    allow_loss(0);
-    allow_loss(1);
+    allow_sdram_reset_loss();
     repeat (cycles) @(negedge clk_sdram);
     rst_sdram = 1'b0;
   endtask
@@ -476,8 +490,7 @@ module tb_ring;
           // Read ENABLE in the first cycle after the reset ends
           @(negedge clk_sdram);
           rst_sdram = 1'b1;
-          allow_loss(0);
-          allow_loss(1);
+          allow_sdram_reset_loss();
           repeat (4) @(negedge clk_sdram);
           rst_sdram = 1'b0;
           reg_req = '{stb: 1'b1, we: 1'b0, addr: 12'h010, wdata: 32'd0};
