@@ -266,8 +266,8 @@ extended time plus d, where d is taken as d - 2^16 when it is 2^16 - 64 or more
 kept beside the entry in a spare bit of the third EBR, so no decode stands
 between the block RAM and the adder. The hit_valid and hit_ready handshake is
 that of a first-word-fall-through FIFO. A hit that meets a full FIFO, or a
-FIFO whose read side is in reset or still discarding after a word reset, is
-dropped and counted.
+FIFO whose read side is seen in reset or still discarding after a word reset,
+is dropped and counted.
 
 The FIFO pointers are Gray coded across the crossing with two flip-flops, as
 in the common library FIFO, but they have no reset. A registered room flag
@@ -279,10 +279,22 @@ while it waits for that acknowledge, and it accepts hits again only once the
 acknowledge has fallen and risen. The acknowledge rises two cycles after the
 last discard, so every step reaches the write side singly and before the
 acknowledge. This relies on the cluster clock being slower than twice the
-word clock. A cluster reset moves
-the read pointer onto the write pointer and clears the output register,
-without counting. The writes stop while either side is in reset, as in the
-library FIFO, and resume only while the read side acknowledges.
+word clock. A cluster reset moves the read pointer onto the write pointer
+from the cycle after it is asserted, and clears the output register, without
+counting.
+
+Each side takes only its own reset. The read side sees a word reset through
+two flip-flops, and the write side sees a cluster reset only through the
+acknowledge, which that reset clears. The write side therefore takes hits for
+two or three word cycles after a cluster reset begins. Those hits are
+discarded with the others, or delivered after the cluster reset when it ends
+before they have crossed. Writes resume once the acknowledge has been seen for
+two cycles, so that the read pointer moved by the reset has passed its longer
+synchronizer first. An entry is counted in the Gray write pointer a cycle
+after its write, by a register that the word reset clears, and the Gray
+pointer steps from its own value. An entry whose write meets a word reset is
+therefore never read, and the reset puts the write pointer back on the
+counted entries.
 
 10 Latency
 ==========
@@ -340,8 +352,9 @@ then train from tap 0. The hits stored in the FIFO are discarded at the
 cluster side and counted in FLUSHED_HITS, as Section 9 describes, and the
 FIFO takes new hits once the discard is complete, at most 12 us after the
 reset, long before the lanes are trained again. rst_cluster empties the FIFO
-and clears its output register without counting. While either side is in
-reset the FIFO refuses writes, and the hits are dropped and counted.
+and clears its output register without counting. While the FIFO's write side
+is in reset or sees the cluster reset through the acknowledge, the FIFO
+refuses writes, and the hits are dropped and counted.
 Registers can be accessed from the first cycle after rst_word ends.
 
 Control state takes rst_word asynchronously. Counters, pointers, run lengths
@@ -408,7 +421,8 @@ stated.
   but delivers the hit already in the FIFO output register, which has left
   the memory (Section 9).
 * A cluster reset during the discard after a word reset ends the discard,
-  and the hits it removes are not counted in FLUSHED_HITS.
+  and the hits it removes are not counted in FLUSHED_HITS, except that each
+  jump of the read pointer over an odd number of entries counts as one.
 
 15 Open Items
 =============

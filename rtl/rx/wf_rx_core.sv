@@ -517,6 +517,10 @@ endmodule
 // read pointer onto the write pointer and counts nothing. The entry in the
 // output register has already left the memory and survives a word reset.
 
+// Each side takes only its own reset directly. The read side sees a word
+// reset through two flip-flops, and the write side sees a cluster reset
+// through the acknowledge, which that reset clears.
+
 // Registers without a reset take their configuration value, on purpose, and
 // the read pointer follows the write pointer through a cluster reset.
 /* verilator lint_off DECLFILENAME */
@@ -563,11 +567,6 @@ module wf_rx_fifo #(
   // Write side
   // ==========================================================================
 
-  // Either reset stops the writes at once, as the crossing rule requires
-  logic wr_side_rst;
-
-  wf_reset_sync u_wr_rst (.clk(wr_clk), .rst_in(wr_rst | rd_rst), .rst_out(wr_side_rst));
-
   pointer_t wr_pointer       = '0;
   pointer_t wr_gray          = '0;
   pointer_t rd_gray          = '0;
@@ -576,17 +575,33 @@ module wf_rx_fifo #(
   (* async_reg = "true" *) pointer_t rd_gray_at_wr = '0;
   logic     wr_fire;
   logic     wr_room;
+  logic     wr_commit;
 
   assign wr_ready = wr_room;
   assign wr_fire  = wr_valid && wr_room;
   assign wr_level = wr_pointer - rd_pointer_at_wr;
 
   always_ff @(posedge wr_clk) begin
-    if (wr_fire) begin
-      memory[wr_pointer[ADDR_WIDTH-1:0]] <= {wr_flag, wr_data};
-      wr_pointer <= wr_pointer + 1'b1;
-      wr_gray    <= to_gray(wr_pointer + 1'b1);
-    end
+    if (wr_fire) memory[wr_pointer[ADDR_WIDTH-1:0]] <= {wr_flag, wr_data};
+  end
+
+  // An entry is counted in the Gray pointer a cycle after its write, by a
+  // register that the word reset clears, so an entry whose write meets that
+  // reset is never read. The Gray pointer steps from its own value, so a
+  // step that meets the reset changes one bit. The reset puts the write
+  // pointer back on the counted entries.
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst)       wr_pointer <= from_gray(wr_gray);
+    else if (wr_fire) wr_pointer <= wr_pointer + 1'b1;
+  end
+
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) wr_commit <= 1'b0;
+    else        wr_commit <= wr_fire;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_commit) wr_gray <= to_gray(from_gray(wr_gray) + 1'b1);
   end
 
   always_ff @(posedge wr_clk) begin
@@ -605,11 +620,15 @@ module wf_rx_fifo #(
   // acknowledge and raised it again, which it does only after the discard.
   // Read steps seen while the acknowledge is low are discards.
   (* async_reg = "true" *) logic [1:0] ack_sync = 2'b00;
+  logic ack_settled = 1'b0;
   logic flush_wait;
   logic ack_dropped;
   logic ack;
 
-  always_ff @(posedge wr_clk) ack_sync <= {ack_sync[0], ack};
+  always_ff @(posedge wr_clk) begin
+    ack_sync    <= {ack_sync[0], ack};
+    ack_settled <= ack_sync[1];
+  end
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
@@ -626,11 +645,13 @@ module wf_rx_fifo #(
   // Registered room with one entry of margin, so at most DEPTH - 1 entries
   // are held. The level never exceeds DEPTH, so bit ADDR_WIDTH or all lower
   // bits set means DEPTH - 1 or more. Writes also wait for the acknowledge,
-  // which the read side holds low while it discards.
-  always_ff @(posedge wr_clk or posedge wr_side_rst) begin
-    if (wr_side_rst) wr_room <= 1'b0;
-    else             wr_room <= !flush_wait && ack_sync[1] &&
-                                !(wr_level[ADDR_WIDTH] || (&wr_level[ADDR_WIDTH-1:0]));
+  // which the read side holds low while it discards and through its reset.
+  // The acknowledge must be seen for two cycles, so that the read pointer
+  // moved by a cluster reset has passed its longer synchronizer first.
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) wr_room <= 1'b0;
+    else        wr_room <= !flush_wait && ack_sync[1] && ack_settled &&
+                           !(wr_level[ADDR_WIDTH] || (&wr_level[ADDR_WIDTH-1:0]));
   end
 
   // ==========================================================================
@@ -666,8 +687,14 @@ module wf_rx_fifo #(
   // copies the write pointer without decoding it
   assign rd_pointer = from_gray(rd_gray);
 
+  // The copy waits for a registered copy of the cluster reset, so that the
+  // reset's arrival changes at most the one bit of a step.
+  logic rd_rst_held = 1'b1;
+
+  always_ff @(posedge rd_clk) rd_rst_held <= rd_rst;
+
   always_ff @(posedge rd_clk) begin
-    if (rd_rst)                rd_gray <= wr_gray_at_rd;
+    if (rd_rst_held)           rd_gray <= wr_gray_at_rd;
     else if (fetch || discard) rd_gray <= to_gray(rd_pointer + 1'b1);
   end
 
