@@ -213,7 +213,7 @@ keeps the earlier start. A second sync that arrives while the first waits
 updates the epoch and the count, and its ready sensors join those of the
 first, which closes them at the first sync. The crossing is busy for about
 three ts cycles and three cluster cycles after each step, so these merges
-need events closer than about 0.2 us.
+need events closer than about 0.2 us, or a stopped cluster clock.
 
 6 Crossing to the Cluster Domain
 ================================
@@ -227,15 +227,21 @@ back through two registers. The cluster-side values therefore change only in
 the cycle after a toggle change, and always to a state that the ts side held.
 epoch_valid pulses with a copy that carries a new epoch.
 
-Both sides of the crossing are reset by any of rst_ts, rst_device_ts and
-rst_cluster. After each such reset the ts side sends its whole state again,
-so a cluster reset leaves the intervals at none only until the copy arrives.
-That copy pulses epoch_valid when at least one sync has been seen and its
-sync count differs from the one the cluster side holds. A cluster reset
-therefore brings the epoch again, and a ts reset alone, such as the one of
-every relock, makes no second epoch record. The cluster-side
-outputs themselves are reset only by rst_cluster. The spec's routed-delay rule
-applies to every path from the ts copy to the cluster registers.
+The toggles, the epoch flag sent with them and their synchronizers have no
+reset, so a reset of either side alone neither makes nor loses a toggle
+change. Each side takes only its own reset. The cluster side holds a
+copy-pending flag from its reset until its first copy after it, and the ts
+side sees that flag through two flip-flops. After every ts reset, and while
+it sees the flag, the ts side sends its whole state again, so a cluster reset
+leaves the intervals at none only until the copy arrives. That copy pulses
+epoch_valid when at least one sync has been seen and its sync count differs
+from the one the cluster side holds. A cluster reset therefore brings the
+epoch again, and a ts reset alone, such as the one of every relock, makes no
+second epoch record. The cluster-side outputs are reset only by rst_cluster.
+The cluster side echoes the toggle through its own reset, but not while its
+clock is stopped, and steps then wait in their slots until the clock runs
+again. The spec's routed-delay rule applies to every path from the ts copy to
+the cluster registers.
 
 7 Status Records
 ================
@@ -249,7 +255,7 @@ counted. Records pass a 16-entry dual-clock FIFO to the cluster domain.
 The pending flags and the write side of the FIFO are reset only by
 rst_device_ts, so the record of a loss survives the ts reset of the relock
 that follows it. A cluster reset flushes the FIFO, and records waiting in it
-are lost.
+are lost, with those written before the ts side sees the reset.
 
 8 Resets
 ========

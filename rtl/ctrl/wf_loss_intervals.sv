@@ -6,6 +6,8 @@
 // changes in single steps, one loss or one sync at a time, and only while the
 // crossing is idle, so the cluster side can copy it whole.
 
+// Registers without a reset take their configuration value, on purpose.
+/* verilator lint_off PROCASSINIT */
 /* verilator lint_off SYNCASYNCNET */
 module wf_loss_intervals (
   input  logic                 clk_ts,
@@ -46,24 +48,31 @@ module wf_loss_intervals (
   localparam int LOCK_RECENT = 128;   // ticks from a lock loss to a detection it explains
 
   // --------------------------------------------------------------------------
-  // Crossing reset, both sides
+  // Crossing state
   // --------------------------------------------------------------------------
 
-  logic any_rst;
-  logic src_rst;
-  logic dst_rst;
-
-  assign any_rst = rst_ts | rst_device_ts | rst_cluster;
-
-  wf_reset_sync u_src_rst (.clk(clk_ts),      .rst_in(any_rst), .rst_out(src_rst));
-  wf_reset_sync u_dst_rst (.clk(clk_cluster), .rst_in(any_rst), .rst_out(dst_rst));
-
-  logic src_toggle;
+  // The toggles, the epoch flag sent with them and their synchronizers have
+  // no reset, so a reset of either side alone neither makes nor loses a
+  // toggle change. The ts side learns of a cluster reset from a flag that
+  // the cluster side holds from that reset until its first copy after it.
+  logic src_toggle  = 1'b0;
+  logic carry_epoch = 1'b0;
+  logic dst_seen    = 1'b0;
   logic src_busy;
   logic ack_at_src;
-  logic dst_seen;
+  logic dst_fresh;
+  logic fresh_at_src;
 
-  wf_sync_bits u_ack_sync (.clk(clk_ts), .rst(src_rst), .d(dst_seen), .q(ack_at_src));
+  wf_sync_bits u_ack_sync (.clk(clk_ts), .rst(1'b0), .d(dst_seen), .q(ack_at_src));
+
+  wf_sync_bits #(.RESET_VALUE(1'b1)) u_fresh_sync (
+    .clk (clk_ts),
+    .rst (rst_device_ts),
+    .d   (dst_fresh),
+    .q   (fresh_at_src)
+  );
+
+  assign src_busy = (src_toggle != ack_at_src);
 
   // --------------------------------------------------------------------------
   // Time of the latest lock loss
@@ -214,26 +223,25 @@ module wf_loss_intervals (
   // Source side of the crossing
   // --------------------------------------------------------------------------
 
-  // After every reset of the crossing the whole state is sent again, so a
-  // cluster side that was reset picks up open intervals and the epoch.
-  logic refresh;
-  logic carry_epoch;
+  // After every reset of either side the whole state is sent again, so a
+  // cluster side that was reset picks up open intervals and the epoch. The
+  // ts resets set the request as data, so it changes only on a clock edge.
+  logic refresh = 1'b1;
+  logic send;
 
-  always_ff @(posedge clk_ts or posedge src_rst) begin
-    if (src_rst) begin
-      src_toggle  <= 1'b0;
-      src_busy    <= 1'b0;
+  assign send = !src_busy && (apply_loss || apply_sync || refresh);
+
+  always_ff @(posedge clk_ts) begin
+    if (rst_ts || rst_device_ts || fresh_at_src)
       refresh     <= 1'b1;
-      carry_epoch <= 1'b0;
-    end else if (!src_busy) begin
-      if (apply_loss || apply_sync || refresh) begin
-        src_toggle  <= ~src_toggle;
-        src_busy    <= 1'b1;
-        refresh     <= 1'b0;
-        carry_epoch <= apply_sync || (refresh && held_count != '0);
-      end
-    end else if (ack_at_src == src_toggle) begin
-      src_busy <= 1'b0;
+    else if (send)
+      refresh     <= 1'b0;
+  end
+
+  always_ff @(posedge clk_ts) begin
+    if (send) begin
+      src_toggle  <= ~src_toggle;
+      carry_epoch <= apply_sync || (refresh && held_count != '0);
     end
   end
 
@@ -244,13 +252,15 @@ module wf_loss_intervals (
   logic toggle_at_dst;
   logic capture;
 
-  wf_sync_bits u_toggle_sync (.clk(clk_cluster), .rst(dst_rst), .d(src_toggle), .q(toggle_at_dst));
+  wf_sync_bits u_toggle_sync (.clk(clk_cluster), .rst(1'b0), .d(src_toggle), .q(toggle_at_dst));
 
   assign capture = (toggle_at_dst != dst_seen);
 
-  always_ff @(posedge clk_cluster or posedge dst_rst) begin
-    if (dst_rst) dst_seen <= 1'b0;
-    else         dst_seen <= toggle_at_dst;
+  always_ff @(posedge clk_cluster) dst_seen <= toggle_at_dst;
+
+  always_ff @(posedge clk_cluster or posedge rst_cluster) begin
+    if (rst_cluster)  dst_fresh <= 1'b1;
+    else if (capture) dst_fresh <= 1'b0;
   end
 
   always_ff @(posedge clk_cluster or posedge rst_cluster) begin
@@ -283,3 +293,4 @@ module wf_loss_intervals (
 
 endmodule
 /* verilator lint_on SYNCASYNCNET */
+/* verilator lint_on PROCASSINIT */
