@@ -254,7 +254,10 @@ rst_device_ts    ts          device reset, held until the            none
 ===============  ==========  ======================================  ==============================================
 
 A reset of one domain alone touches no other reset, and no domain reset alone
-changes the selection, the PLLs or the edge clocks. Board time is cleared
+changes the selection, the PLLs or the edge clocks. No domain takes another
+domain's reset as data or as an asynchronous clear. Each crossing sees the
+reset of its other side through a synchronizer of its own clock, as the
+Functional Specification lists in section 10. Board time is cleared
 only by rst_device_ts, so it keeps counting through a ts reset and through
 every relock. Because rst_ts is held during every relock, any ts-domain state
 that must survive a change of reference, such as the run epoch and the

@@ -510,8 +510,13 @@ reset values, with two exceptions. The sync settings, the epoch, the sync
 count and the reference-lost intervals of the ts domain return only with the
 full-device reset, because every relock asserts the ts reset. The charge and
 walk tables keep their contents through a cluster reset. No port accepts a
-transfer while the logic behind it is in reset, and each crossing refuses
-transfers while either side is in reset.
+transfer while the logic behind it is in reset.
+
+A reset of one domain reaches the logic of another domain only through
+synchronizers of that domain's clock, as section 10 lists them, and never as
+data or an asynchronous clear taken straight from the reset. It therefore
+takes effect there on a clock edge, two or three cycles after it is asserted,
+or four when a synchronizer flip-flop resolves late.
 
 The effect of a reset of each domain alone is given in the following table.
 
@@ -540,6 +545,35 @@ host           the bridge and read FIFO are flushed and a packet in flight is
 A full-device reset clears every domain and board time. Registers can be
 accessed from the first cycle after a domain's reset ends.
 
+Each side of a dual-clock FIFO is cleared at once by its own reset and learns
+of the other side's reset through a synchronizer. From the cycle in which it
+sees that reset it empties itself and refuses transfers until the other
+side's reset has ended. The record, read and status record FIFOs restart
+through a flush handshake, in which each side zeroes its Gray pointer only
+while the other side is stopped. They take transfers again at most 18 cycles
+of the slower clock after the later of the two resets ends. Before a side
+sees the other side's reset it keeps working, and a transfer in those cycles
+has the outcome given in the following table.
+
+=============================  ================================================
+Transfer                       Outcome
+=============================  ================================================
+write while the read side is   taken, then discarded with the words already
+in reset                       stored
+read while the write side is   a word written before that reset, in order; the
+in reset                       word whose write meets the reset is never read,
+                               and the words still stored when the read side
+                               sees the reset are discarded
+hit written while the cluster  taken, then discarded with the flush, or
+side of its hit FIFO is in     delivered after the cluster reset when that
+reset                          reset ends before the hit has crossed
+=============================  ================================================
+
+The ring buffer's views of the host and sdram resets and the crossing of the
+reference-lost intervals are described with their units, in section 6 of the
+Wainfleet DAQ Ring Buffer Unit document and section 6 of the Wainfleet DAQ
+Control Unit document.
+
 10 Clock Crossings
 ==================
 
@@ -553,12 +587,25 @@ hit FIFO, one per sensor       word to         dual-clock FIFO, Gray pointers,
                                cluster         two flip-flops
 hit FIFO flush, one per        word to         level, two flip-flops; the
 sensor                         cluster         pointers have no reset
-flush acknowledge, one per     cluster to      level, two flip-flops
-sensor                         word
+flush acknowledge, one per     cluster to      level, two flip-flops, cleared
+sensor                         word            by the cluster reset
 record FIFO                    cluster to      dual-clock FIFO, Gray pointers
                                sdram
+record FIFO flush request      cluster to      level, two flip-flops, each
+and acknowledge                sdram, sdram    way
+                               to cluster
 read FIFO                      sdram to host   dual-clock FIFO, Gray pointers
-packet done                    host to sdram   toggle, two flip-flops
+read FIFO flush request and    sdram to host,  level, two flip-flops, each
+acknowledge                    host to sdram   way
+status record FIFO             ts to cluster   dual-clock FIFO, Gray pointers
+status record FIFO flush       ts to cluster,  level, two flip-flops, each
+request and acknowledge        cluster to ts   way
+packet done                    host to sdram   toggle without reset, two
+                                               flip-flops
+host buffer ready              host to sdram   level, two flip-flops, set by
+                                               the host reset
+host reset view                host to sdram   level, two flip-flops
+sdram reset view               sdram to host   level, two flip-flops
 board time                     ts to word,     Gray code, two flip-flops; one
                                cluster         bit changes per tick
 register bus request           host to every   toggle with held data, two
@@ -570,7 +617,10 @@ reference selection            osc to ts,      level, two flip-flops
                                word
 reset requests                 host to osc     toggle, two flip-flops
 retrain requests               osc to word     toggle, two flip-flops
-epoch and loss intervals       ts to cluster   toggle with held data
+epoch and loss intervals       ts to cluster   toggle without reset, with held
+                                               data
+cluster copy pending           cluster to ts   level, two flip-flops, set by
+                                               the cluster reset
 PLL lock                       none to every   level, two flip-flops
                                domain
 SDRAM read capture             capture to      same frequency, fixed phase,
@@ -579,7 +629,10 @@ SDRAM read capture             capture to      same frequency, fixed phase,
 
 For every crossing of held data or Gray code, the routed delay from the
 source register to the first synchronizer stage must be less than one period
-of the faster of the two clocks.
+of the faster of the two clocks. The flush handshakes need the same bound
+between a Gray pointer and the request and acknowledge of its side, because
+a side takes up the other side's zeroed pointer three cycles after it sees
+the handshake end.
 
 11 Sizes and Margins
 ====================
