@@ -617,15 +617,27 @@ register bus acknowledge       every domain    toggle with held data, two
                                to host         flip-flops
 reference edge count           ref to osc      Gray counter, two flip-flops
 reference selection            osc to ts,      level, two flip-flops
-                               word
+                               cluster
+reference lost                 osc to ts       pulse, toggle without reset,
+                                               two flip-flops
+receiver events, 24 pulses     word to         pulse, toggle without reset,
+                               cluster         two flip-flops
+link trained                   word to ts      level, two flip-flops
+link masked                    word to         level, two flip-flops
+                               cluster
+links-up lamp                  word to osc     level, two flip-flops, behind
+                                               an AND-OR of the 16 trained
+                                               and masked bits, which can
+                                               glitch the lamp for a cycle
 reset requests                 host to osc     toggle, two flip-flops
 retrain requests               osc to word     toggle, two flip-flops
 epoch and loss intervals       ts to cluster   toggle without reset, with held
                                                data
 cluster copy pending           cluster to ts   level, two flip-flops, set by
                                                the cluster reset
-PLL lock                       none to every   level, two flip-flops
-                               domain
+PLL lock                       none to osc     level, two flip-flops
+timing PLLs locked             osc to ts,      level, two flip-flops
+                               cluster
 SDRAM read capture             capture to      same frequency, fixed phase,
                                sdram           timed by place and route
 =============================  ==============  ================================
