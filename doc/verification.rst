@@ -1621,47 +1621,25 @@ line per register and reset.
 8.4 Result
 ----------
 
-On the RTL of commit aa8688d the check fails. It flags 299 registers, with
-300 violations, 19 of which the reset reaches without passing another
-flagged register. The flagged registers are grouped by place in the
-following table.
-
-================================  ===========  ===========  ==========
-Place                             Domain       Reset        Registers
-================================  ===========  ===========  ==========
-ring host_view and its users      sdram        rst_host     33
-(core, SDRAM controller)
-ring sdram_view and its users     host         rst_sdram    9
-(packet buffer)
-read FIFO, both sides             sdram, host  both         22
-record FIFO, both sides           cluster,     both         21
-                                  sdram
-framer, from the record FIFO      cluster      rst_sdram    37
-staging buffer, from the record   sdram        rst_cluster  12
-FIFO
-status FIFO, write side, and the  ts           rst_cluster  16
-control unit's status flags
-hit FIFOs, write side, and the    word_left,   rst_cluster  56
-receivers' counters               word_right
-loss interval crossing, both      ts, cluster  both         93
-sides
-================================  ===========  ===========  ==========
-
-The loss interval crossing (the epoch and loss intervals, ts to cluster)
-clears both sides from the combined reset of both domains in the same way
-as the FIFOs. A ts reset, which every relock asserts, therefore clears the
-cluster side's toggle synchronizer at any phase, while the cluster side
-copies the intervals and the epoch on that toggle. ``make reset-check``
-prints the full list and writes it, one line per register and reset, to
-``reset-check/flagged.txt`` in the build folder.
+On the RTL of commit f022055 the check passes: 81,599 cells, 8,166
+registers, 10 domains and 8 reset synchronizers, one for each listed reset,
+and no register flagged. Each side of a dual-clock FIFO and each of the
+ring's reset views takes the other domain's reset through a level
+synchronizer of its own clock, and the loss interval crossing toggles without
+reset (sections 9 and 10 of the functional specification).
+The registers that the check flagged before these crossings were changed are
+listed by place in the run record of the reset crossing check.
+``make reset-check`` prints the full list of any flagged register and writes
+it, one line per register and reset, to ``reset-check/flagged.txt`` in the
+build folder.
 
 8.5 Failure Check
 -----------------
 
 Before the design, the target runs ``tests/reset/run.sh`` on the cases of
 ``tests/cases`` (``reset_good.sv``, ``reset_bad.sv`` and their table).
-``make reset-check-cases`` runs the cases alone, and CI runs it as a check
-that must pass while the design run is a known miss. Each run is listed in
+``make reset-check-cases`` runs the cases alone, and CI runs both targets as
+checks that must pass. Each run is listed in
 the following table with what it must give.
 
 ==============  ===========================================  =====================================

@@ -1,4 +1,4 @@
-# reset-check.md : first run of the reset crossing check
+# reset-check.md : runs of the reset crossing check
 
 ## Result
 
@@ -37,23 +37,41 @@ buffer behind its rd_valid.
 
 The loss interval crossing was not among the places known before the run.
 
-## Before and after
+## After the crossings were changed
 
-The registers flagged by place are given below. The after column is for the
-mended RTL, which has not been checked yet.
+At f022055 each side of the dual-clock FIFOs clears only from its own reset
+and learns of the other side's reset through a level synchronizer and a
+flush handshake, the ring's host and sdram reset views are level
+synchronizers of the peer reset, the packet-done toggle has no reset, the
+hit FIFOs' write sides take only the word reset, and the loss interval
+crossing toggles without reset, with a copy-pending flag that tells the ts
+side of a cluster reset. `make reset-check` on that RTL (the log below is
+from 6d14958, whose RTL is the same):
 
-| Place | Reset | aa8688d | After |
+```
+7 passed, 0 failed
+reset-check: 81599 cells, 8166 registers, 10 domains, 8 reset synchronizers
+0 registers flagged, 0 violations, 0 of them direct
+reset-check PASS
+```
+
+The eight reset synchronizers are one per listed reset. Of the 26 found at
+aa8688d, seventeen were reset synchronizers of one clock cleared by the
+reset of another (see Cause); the crossings no longer use reset
+synchronizers of their own.
+
+| Place | Reset | aa8688d | f022055 |
 |---|---|---|---|
-| ring host_view and its users | rst_host | 33 | not run |
-| ring sdram_view and its users | rst_sdram | 9 | not run |
-| read FIFO, both sides | both | 22 | not run |
-| record FIFO, both sides | both | 21 | not run |
-| framer, from the record FIFO | rst_sdram | 37 | not run |
-| staging buffer, from the record FIFO | rst_cluster | 12 | not run |
-| status FIFO write side and status flags | rst_cluster | 16 | not run |
-| hit FIFO write sides and receiver counters | rst_cluster | 56 | not run |
-| loss interval crossing, both sides | both | 93 | not run |
-| all | | 299 | not run |
+| ring host_view and its users | rst_host | 33 | 0 |
+| ring sdram_view and its users | rst_sdram | 9 | 0 |
+| read FIFO, both sides | both | 22 | 0 |
+| record FIFO, both sides | both | 21 | 0 |
+| framer, from the record FIFO | rst_sdram | 37 | 0 |
+| staging buffer, from the record FIFO | rst_cluster | 12 | 0 |
+| status FIFO write side and status flags | rst_cluster | 16 | 0 |
+| hit FIFO write sides and receiver counters | rst_cluster | 56 | 0 |
+| loss interval crossing, both sides | both | 93 | 0 |
+| all | | 299 | 0 |
 
 ## Unchecked
 
