@@ -45,12 +45,11 @@ known miss with its reason; each one is also in the known-issues list below.
 ## Status
 
 Figures are from the runs named beside them (runs/ and the unit documents).
-The full CI set ran as a dry run on a clean clone at commit f6ea266 in 16
-minutes 54 seconds and again at 4f26339 in 16 minutes 3 seconds: each time
-21 passed, 0 failed, and the packing run failed as its known miss. The
-commits after 4f26339 change documents, run records, the known-miss reasons
-and the I/O placement harness, none of which CI builds except the document
-check, which passes. The known misses are listed at the end.
+`make ci` ran at commit f022055 (the RTL of every later commit so far) with
+24 passed, 0 failed, and the packing run failed as its known miss; its
+longest check was the whole-design synthesis, 12.9 minutes. The earlier CI
+dry runs on a clean clone, at f6ea266 and 4f26339, took 16 to 17 minutes.
+The known misses are listed at the end.
 
 ### Met
 
@@ -64,7 +63,11 @@ check, which passes. The known misses are listed at the end.
 | Bit-exact reference model and stream generator with 38 cases, agreeing with an independent Python model | `make model-cases` |
 | A directed test for R1 to R12 and S1 to S5, each seen to fail with the plan's flaw put back | `make review-test`, doc/design_review.rst |
 | Every unit at full width for all eight sensors, with unit tests | `make unit` |
-| Top-level testbench on the pins against the reference model, CI frames: mixed_stall (923 records), errors_drift (74), dropped (195), refloss (254), resets (15, outside the reset windows), reset_words (421), all equal to the model | `make sim sim-mixed-stall`, CI dry run at f6ea266 |
+| Top-level testbench on the pins against the reference model, CI frames: mixed_stall (923 records), errors_drift (74), dropped (195), refloss (254), resets (15, outside the reset windows), reset_words (422), ref_41mhz (68) and ref_43mhz (349), all equal to the model | `make sim sim-mixed-stall`, `make ci` at f022055 |
+| Every PLL's VCO (400 to 800 MHz) and phase detector (3.125 to 400 MHz) inside range at both ends of its input; the timing VCO at 600 MHz, so references of 33.75 to 46.25 MHz lock; the board starts and runs on a 41 and a 43 MHz reference | doc/clocks.rst section 2, `make clocks-test`, frames ref_41mhz and ref_43mhz, runs/timing-vco.md |
+| WRITE_POINTER wraps like READ_POINTER in 1 and 2 KiB regions whose records straddle the ring end | `make ring-test` (pointer_wrap), 47 passed at f022055 |
+| No reset of one domain reaches a register of another without a synchronizer of its clock: 0 of 8,166 registers flagged, self-test on seven good and bad cases | `make reset-check` at f022055, runs/reset-check.md |
+| Release timing check judges each seed's nextpnr exit status, hold errors in its log, its options, every clock's presence and fmax, and packs only a committed seed that met; 22 hand-written bad and good runs give the required verdicts | `make release-timing-test` at f022055 |
 | Release frames noise_phases, burst, hot, slice, late and xray equal to the model | `make release-sim` at 88a080b, runs/release-sim.md |
 | 1.1 ms of traffic at 6 Mhit/s on all eight sensors (48 Mhit/s, 51,850 hits): every hit arrives and 10,288 records equal the model | `make release-full` at a241015, runs/full-6mhit.md |
 | Line coverage of rtl/ by the top-level frames: 95.6% of 4,697 lines against 90% | `make release-coverage` at c7771d0, runs/release-checks.md |
@@ -78,7 +81,7 @@ check, which passes. The known misses are listed at the end.
 | Item | State |
 |---|---|
 | Fit | The design does not fit: 101,490 logic cells (121%) against 83,640 in the CI packing run at f6ea266. Flip-flops (64,628, 77%), EBR (192 of 208) and multipliers (72 of 156) fit (runs/full-design-pnr.md). |
-| Timing of the whole design, hold, four seeds, bitstream | Not possible until it fits; the release target is written but was not run. With three and four engines placed, the placer estimates the cluster clock at 61.6 and 50.9 MHz against 90, and neither routing converged (runs/partial-pnr.md, 9d6a2ce). |
+| Timing of the whole design, hold, four seeds, bitstream | Not possible until it fits; the release target is written but was not run, and its timing check cannot pass on three clocks that nextpnr does not report (known issue 16). With three and four engines placed, the placer estimates the cluster clock at 61.6 and 50.9 MHz against 90, and neither routing converged (runs/partial-pnr.md, 9d6a2ce). |
 | Full-length runs at 48 Mhit/s, netlist smoke test | No run longer than the 1.1 ms stream exists. The smoke test is built, but at 9d6a2ce its tap check failed before the frame could run (known issue 11). |
 | Later change (per-column rate monitor and hot-column mask) | Not started. |
 
@@ -163,10 +166,17 @@ check, which passes. The known misses are listed at the end.
 15. **Not run or not started:** full-length runs at 48 Mhit/s beyond the
     1.1 ms stream, the release place-and-route over four seeds (the design
     does not fit), and the later per-column rate monitor and hot-column mask.
-16. **Reset crossings.** `make reset-check` fails at aa8688d: it flags 299
-    registers that a reset of another domain reaches without a synchronizer
-    of their own clock. They are the ring's host_view and sdram_view and
-    their users, both sides of the read and record FIFOs with the framer and
-    staging buffer behind them, the write sides of the status FIFO and the
-    hit FIFOs, and both sides of the loss interval crossing
-    (doc/verification.rst, section 8). CI lists it as a known miss.
+16. **Release timing check cannot pass as it stands.** The check requires
+    every clock of its list in nextpnr's report. In the partial placements
+    nextpnr gave no figure for the edge clocks eclk_left and eclk_right,
+    which clock only the IDDRX2F and divider cells, nor for
+    clk_sdram_capture, which clocks only input registers, so release-timing
+    will fail on those three clocks even once the design fits. Their timing
+    is covered only by the interface budgets (doc/io_timing.rst). The check
+    is left as strict as the requirements ask.
+17. **Reference monitor tolerance.** The CONTROL register's tolerance field
+    takes 0 to 15, and at 5 or more the monitor would keep a reference that
+    puts the timing VCO outside 400 to 800 MHz (doc/clocks.rst section 2).
+    The design does not limit the field, and no test writes such a value.
+18. **`make sim` runs four frames at a time** on any machine (JOBS=4 in the
+    Makefile); with nine frames a CI run on fewer than four cores is slower.
