@@ -47,8 +47,9 @@ known miss with its reason; each one is also in the known-issues list below.
 Figures are from the runs named beside them (runs/ and the unit documents).
 `make ci` ran at commit f022055 (the RTL of every later commit so far) with
 24 passed, 0 failed, and the packing run failed as its known miss; its
-longest check was the whole-design synthesis, 12.9 minutes. The earlier CI
-dry runs on a clean clone, at f6ea266 and 4f26339, took 16 to 17 minutes.
+longest check was the whole-design synthesis, 12.9 minutes. A CI dry run
+of `bash .ci/run` on a clean clone at 1e5b4ce gave the same result in 12
+minutes 46 seconds; the commits after it change only this paragraph.
 The known misses are listed at the end.
 
 ### Met
