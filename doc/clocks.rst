@@ -97,9 +97,10 @@ SDRAM      osc, 40 MHz within 100 ppm  4.9995 to 5.0005  624.94 to 625.06    174
 Every VCO and phase-detector frequency stays inside its range. The timing
 VCO is centred at 600 MHz (15 x f_CLKI), so it keeps the same margin at both
 ends of the reference range, and the cluster VCO has the least margin, 80 MHz
-below its upper limit. A monitor tolerance of 5 or more would keep a
-reference of up to 53.75 MHz, which puts the timing VCO above 800 MHz, so the
-tolerance must stay at 4 or below.
+below its upper limit. The monitor's tolerance field stores at most 4,
+because a tolerance of 5 would keep a reference of up to 53.75 MHz, which
+puts the timing VCO above 800 MHz. At 4 a kept reference lies between 28.75
+and 51.25 MHz, a VCO of 431.25 to 768.75 MHz.
 
 The capture clock lags CLKOP by seven eighths of a VCO cycle (CLKOS_CPHASE 4,
 CLKOS_FPHASE 7), which is 1.4 ns or 63 degrees at 125 MHz. That is the step
@@ -304,7 +305,8 @@ after the strobe. The registers are listed in the following table.
 ======  ===========  ======  ============  =========================================================
 Offset  Name         Access  Reset         Fields
 ======  ===========  ======  ============  =========================================================
-0x000   CONTROL      rw      0x0000_0022   0 force_osc, 1 automatic, 7:4 tolerance in edges
+0x000   CONTROL      rw      0x0000_0022   0 force_osc, 1 automatic, 7:4 tolerance in edges,
+                                           0 to 4 (a larger value is stored as 4)
 0x001   GOOD_TIME    rw      40,000        31:0 good time before ref is selected again, osc cycles
 0x002   STATUS       r       0             0 ref_selected, 1 ref_good, 2 relock in progress,
                                            7:4 pll_locked (0 lower-left, 1 lower-right,

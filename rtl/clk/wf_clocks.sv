@@ -237,6 +237,7 @@ module wf_clocks (
 
   logic        force_osc;
   logic        automatic_switch;
+  localparam logic [3:0] TOLERANCE_MAX = 4'd4;
   logic [3:0]  tolerance;
   logic [31:0] good_time;
   logic        window_end, window_bad;
@@ -371,7 +372,9 @@ module wf_clocks (
       if (write && offset == REG_CONTROL) begin
         force_osc        <= reg_req.wdata[0];
         automatic_switch <= reg_req.wdata[1];
-        tolerance        <= reg_req.wdata[7:4];
+        // At most 4 edges, so that every reference the monitor keeps holds
+        // the timing VCO inside 400 to 800 MHz.
+        tolerance        <= (reg_req.wdata[7:4] > TOLERANCE_MAX) ? TOLERANCE_MAX : reg_req.wdata[7:4];
       end
 
       if (write && offset == REG_GOOD_TIME) good_time <= reg_req.wdata;

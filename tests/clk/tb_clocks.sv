@@ -422,6 +422,21 @@ module tb_clocks;
       wait_ready(20_000.0, "relock after return");
     end
 
+    // The tolerance field stores at most 4 edges, so a reference whose
+    // timing VCO would run above 800 MHz (53.5 MHz, 802.5 MHz) is lost even
+    // when the host writes 15.
+    reg_write(REG_CONTROL, 32'hF2);
+    reg_read(REG_CONTROL, value);
+    check(value == 32'h42, $sformatf("CONTROL after writing tolerance 15 reads %h, expected 00000042", value));
+    ref_half = 500.0 / 53.5;
+    wait_selection(1'b0, 3_000.0, "53.5 MHz reference at the largest tolerance", waited);
+    ref_half = REF_HALF;
+    reg_write(REG_CONTROL, 32'h22);
+    t_mark = $realtime;
+    wait_ready(20_000.0, "relock after 53.5 MHz");
+    wait_selection(1'b1, 150_000.0, "return after 53.5 MHz", waited);
+    wait_ready(20_000.0, "relock after the return from 53.5 MHz");
+
     // ------------------------------------------------------------------------
     // Good time restarts when the reference drops again
     // ------------------------------------------------------------------------

@@ -65,7 +65,7 @@ The known misses are listed at the end.
 | A directed test for R1 to R12 and S1 to S5, each seen to fail with the plan's flaw put back | `make review-test`, doc/design_review.rst |
 | Every unit at full width for all eight sensors, with unit tests | `make unit` |
 | Top-level testbench on the pins against the reference model, CI frames: mixed_stall (923 records), errors_drift (74), dropped (195), refloss (254), resets (15, outside the reset windows), reset_words (422), ref_41mhz (68) and ref_43mhz (349), all equal to the model | `make sim sim-mixed-stall`, `make ci` at f022055 |
-| Every PLL's VCO (400 to 800 MHz) and phase detector (3.125 to 400 MHz) inside range at both ends of its input; the timing VCO at 600 MHz, so references of 33.75 to 46.25 MHz lock; the board starts and runs on a 41 and a 43 MHz reference | doc/clocks.rst section 2, `make clocks-test`, frames ref_41mhz and ref_43mhz, runs/timing-vco.md |
+| Every PLL's VCO (400 to 800 MHz) and phase detector (3.125 to 400 MHz) inside range at both ends of its input; the timing VCO at 600 MHz, so references of 33.75 to 46.25 MHz lock, and the monitor's tolerance field stores at most 4, so no kept reference takes the VCO out of range; the board starts and runs on a 41 and a 43 MHz reference | doc/clocks.rst section 2, `make clocks-test`, frames ref_41mhz and ref_43mhz, runs/timing-vco.md |
 | WRITE_POINTER wraps like READ_POINTER in 1 and 2 KiB regions whose records straddle the ring end | `make ring-test` (pointer_wrap), 47 passed at f022055 |
 | No reset of one domain reaches a register of another without a synchronizer of its clock: 0 of 8,166 registers flagged, self-test on seven good and bad cases | `make reset-check` at f022055, runs/reset-check.md |
 | Release timing check judges each seed's nextpnr exit status, hold errors in its log, its options, every clock's presence and fmax, and packs only a committed seed that met; 22 hand-written bad and good runs give the required verdicts | `make release-timing-test` at f022055 |
@@ -175,9 +175,5 @@ The known misses are listed at the end.
     will fail on those three clocks even once the design fits. Their timing
     is covered only by the interface budgets (doc/io_timing.rst). The check
     is left as strict as the requirements ask.
-17. **Reference monitor tolerance.** The CONTROL register's tolerance field
-    takes 0 to 15, and at 5 or more the monitor would keep a reference that
-    puts the timing VCO outside 400 to 800 MHz (doc/clocks.rst section 2).
-    The design does not limit the field, and no test writes such a value.
-18. **`make sim` runs four frames at a time** on any machine (JOBS=4 in the
+17. **`make sim` runs four frames at a time** on any machine (JOBS=4 in the
     Makefile); with nine frames a CI run on fewer than four cores is slower.
