@@ -172,8 +172,8 @@ The known misses are listed at the end.
     nextpnr gave no figure for the edge clocks eclk_left and eclk_right,
     which clock only the IDDRX2F and divider cells, nor for
     clk_sdram_capture, which clocks only input registers, so release-timing
-    will fail on those three clocks even once the design fits. Their timing
-    is covered only by the interface budgets (doc/io_timing.rst). The check
+    will fail on those three clocks even once the design fits. The interface
+    budgets (doc/io_timing.rst) give the only figures for their paths. The check
     is left as strict as the requirements ask.
 17. **`make sim` runs four frames at a time** on any machine (JOBS=4 in the
     Makefile); with nine frames a CI run on fewer than four cores is slower.
