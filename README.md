@@ -45,11 +45,11 @@ known miss with its reason; each one is also in the known-issues list below.
 ## Status
 
 Figures are from the runs named beside them (runs/ and the unit documents).
-`make ci` ran at commit f022055 (the RTL of every later commit so far) with
-24 passed, 0 failed, and the packing run failed as its known miss; its
-longest check was the whole-design synthesis, 12.9 minutes. A CI dry run
-of `bash .ci/run` on a clean clone at 1e5b4ce gave the same result in 12
-minutes 46 seconds; the commits after it change only this paragraph.
+A CI dry run of `bash .ci/run` on a clean clone at commit 9835602 gave 24
+passed, 0 failed, and the packing run failed as its known miss, in 16
+minutes 57 seconds; its longest check was the whole-design synthesis, 16.3
+minutes. The commits after 9835602 change only this paragraph. The earlier
+`make ci` at f022055, before the tolerance limit, gave the same result.
 The known misses are listed at the end.
 
 ### Met
@@ -64,7 +64,7 @@ The known misses are listed at the end.
 | Bit-exact reference model and stream generator with 38 cases, agreeing with an independent Python model | `make model-cases` |
 | A directed test for R1 to R12 and S1 to S5, each seen to fail with the plan's flaw put back | `make review-test`, doc/design_review.rst |
 | Every unit at full width for all eight sensors, with unit tests | `make unit` |
-| Top-level testbench on the pins against the reference model, CI frames: mixed_stall (923 records), errors_drift (74), dropped (195), refloss (254), resets (15, outside the reset windows), reset_words (422), ref_41mhz (68) and ref_43mhz (349), all equal to the model | `make sim sim-mixed-stall`, `make ci` at f022055 |
+| Top-level testbench on the pins against the reference model, CI frames: mixed_stall (923 records), errors_drift (74), dropped (195), refloss (254), resets (15, outside the reset windows), reset_words (422), ref_41mhz (68) and ref_43mhz (349), all equal to the model | `make sim sim-mixed-stall`, CI dry run at 9835602 |
 | Every PLL's VCO (400 to 800 MHz) and phase detector (3.125 to 400 MHz) inside range at both ends of its input; the timing VCO at 600 MHz, so references of 33.75 to 46.25 MHz lock, and the monitor's tolerance field stores at most 4, so no kept reference takes the VCO out of range; the board starts and runs on a 41 and a 43 MHz reference | doc/clocks.rst section 2, `make clocks-test`, frames ref_41mhz and ref_43mhz, runs/timing-vco.md |
 | WRITE_POINTER wraps like READ_POINTER in 1 and 2 KiB regions whose records straddle the ring end | `make ring-test` (pointer_wrap), 47 passed at f022055 |
 | No reset of one domain reaches a register of another without a synchronizer of its clock: 0 of 8,166 registers flagged, self-test on seven good and bad cases | `make reset-check` at f022055, runs/reset-check.md |
