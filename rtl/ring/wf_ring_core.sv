@@ -116,10 +116,6 @@ module wf_ring_core (
   logic [7:0]  write_records;
   words_t      fill_sum;
   words_t      pointer_sum;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [25:0] pointer_less_size;  // bit 24 is zero whenever the pointer wraps
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        pointer_wraps;
   pointer_t    fill_next;
   pointer_t    pointer_next;
   logic        release_ready;
@@ -137,11 +133,6 @@ module wf_ring_core (
   logic [15:0] flight_seq;
   logic        flight_stale;
   words_t      end_sum;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [25:0] end_less_size;  // bit 24 is zero whenever the end wraps
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        end_wraps;
-  logic [23:0] end_over;
   logic [8:0]  offset;
   logic [8:0]  outstanding;
   logic        last_word;      // outstanding is 1
@@ -191,6 +182,18 @@ module wf_ring_core (
   logic [1:0] eligible;
   logic [1:0] blocked;
   logic       size_ok;
+
+  // A pointer with lap bit lap moved to offset sum: past the ring end it
+  // wraps by subtracting the ring size and flips the lap bit. Bit 24 of the
+  // difference is zero whenever it wraps.
+  function automatic pointer_t wrapped(input logic lap, input words_t sum, input words_t ring_size);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [25:0] less_size;
+    /* verilator lint_on UNUSEDSIGNAL */
+    less_size = {1'b0, sum} - {1'b0, ring_size};
+    if (!less_size[25]) return {~lap, less_size[23:0]};
+    else                return {lap, sum[23:0]};
+  endfunction
 
   function automatic logic [8:0] least(input logic [8:0] a, input logic [8:0] b,
                                        input logic [8:0] c);
@@ -376,14 +379,10 @@ module wf_ring_core (
   // record straddles the end wherever the size in words is not a multiple of
   // three, so the write pointer can step past the end and is wrapped by a
   // subtraction, as the read pointer is.
-  assign pointer_less_size = {1'b0, pointer_sum} - {1'b0, size_target};
-  assign pointer_wraps     = !pointer_less_size[25];
-
   always_comb begin
     if (fill_sum == size_target) fill_next = {~fill[write_region][24], 24'd0};
     else                         fill_next = {fill[write_region][24], fill_sum[23:0]};
-    if (pointer_wraps) pointer_next = {~write_pointer[write_region][24], pointer_less_size[23:0]};
-    else               pointer_next = {write_pointer[write_region][24], pointer_sum[23:0]};
+    pointer_next = wrapped(write_pointer[write_region][24], pointer_sum, size_target);
   end
 
   assign burst_start    = (writer == W_SIZE) && size_ok;
@@ -555,11 +554,6 @@ module wf_ring_core (
     end
   end
 
-  // The packet's end in the ring, for the read commit
-  assign end_less_size = {1'b0, end_sum} - {1'b0, size_words[flight_region]};
-  assign end_wraps     = !end_less_size[25];
-  assign end_over      = end_less_size[23:0];
-
   // Header, then data words with the last flag on the final one. The words
   // are registered on their way into the read FIFO.
   always_ff @(posedge clk or posedge rst) begin
@@ -663,10 +657,8 @@ module wf_ring_core (
           partial[r]       <= write_phase;
         end
 
-        if (commit_read_here[r]) begin
-          if (end_wraps) read_pointer[r] <= {~read_pointer[r][24], end_over};
-          else           read_pointer[r] <= {read_pointer[r][24], end_sum[23:0]};
-        end
+        if (commit_read_here[r])
+          read_pointer[r] <= wrapped(read_pointer[r][24], end_sum, size_words[flight_region]);
 
         if ((done_expected && flight_region == 1'(r))
             || (reader == R_IDLE && flight && flight_stale && flight_region == 1'(r)))
