@@ -197,11 +197,7 @@ class Netlist:
     def name_of(self, bit):
         if not isinstance(bit, int):
             return f"constant {bit}"
-        choices = sorted(self.names.get(bit, []), key=lambda n: (n[0], n[1].count("."), len(n[1])))
-        if not choices:
-            return f"net {bit}"
-        hidden, name, index, width = choices[0]
-        return name if width == 1 else f"{name}[{index}]"
+        return self.name_of_bits([bit])
 
     def register_name(self, cell_name, bits):
         # Flip-flops are named after the variable or array element they hold
