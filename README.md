@@ -45,11 +45,10 @@ known miss with its reason; each one is also in the known-issues list below.
 ## Status
 
 Figures are from the runs named beside them (runs/ and the unit documents).
-A CI dry run of `bash .ci/run` on a clean clone at commit 9835602 gave 24
-passed, 0 failed, and the packing run failed as its known miss, in 16
-minutes 57 seconds; its longest check was the whole-design synthesis, 16.3
-minutes. The commits after 9835602 change only this paragraph. The earlier
-`make ci` at f022055, before the tolerance limit, gave the same result.
+A CI dry run of `bash .ci/run` on a clean clone at commit bb8915c gave 24
+passed, 0 failed, and the packing run failed as its known miss, in 14
+minutes 27 seconds; its longest check was the whole-design synthesis, 14.0
+minutes. The commits after bb8915c change only the README and run records.
 The known misses are listed at the end.
 
 ### Met
@@ -64,16 +63,16 @@ The known misses are listed at the end.
 | Bit-exact reference model and stream generator with 38 cases, agreeing with an independent Python model | `make model-cases` |
 | A directed test for R1 to R12 and S1 to S5, each seen to fail with the plan's flaw put back | `make review-test`, doc/design_review.rst |
 | Every unit at full width for all eight sensors, with unit tests | `make unit` |
-| Top-level testbench on the pins against the reference model, CI frames: mixed_stall (923 records), errors_drift (74), dropped (195), refloss (254), resets (15, outside the reset windows), reset_words (422), ref_41mhz (68) and ref_43mhz (349), all equal to the model | `make sim sim-mixed-stall`, CI dry run at 9835602 |
+| Top-level testbench on the pins against the reference model, CI frames: mixed_stall (923 records), errors_drift (74), dropped (195), refloss (254), resets (15, outside the reset windows), reset_words (422), ref_41mhz (68) and ref_43mhz (349), all equal to the model | `make sim sim-mixed-stall`, CI dry run at bb8915c |
 | Every PLL's VCO (400 to 800 MHz) and phase detector (3.125 to 400 MHz) inside range at both ends of its input; the timing VCO at 600 MHz, so references of 33.75 to 46.25 MHz lock, and the monitor's tolerance field stores at most 4, so no kept reference takes the VCO out of range; the board starts and runs on a 41 and a 43 MHz reference | doc/clocks.rst section 2, `make clocks-test`, frames ref_41mhz and ref_43mhz, runs/timing-vco.md |
-| WRITE_POINTER wraps like READ_POINTER in 1 and 2 KiB regions whose records straddle the ring end | `make ring-test` (pointer_wrap), 47 passed at f022055 |
-| No reset of one domain reaches a register of another without a synchronizer of its clock: 0 of 8,166 registers flagged, self-test on seven good and bad cases | `make reset-check` at f022055, runs/reset-check.md |
-| Release timing check judges each seed's nextpnr exit status, hold errors in its log, its options, every clock's presence and fmax, and packs only a committed seed that met; 22 hand-written bad and good runs give the required verdicts | `make release-timing-test` at f022055 |
+| WRITE_POINTER wraps like READ_POINTER in 1 and 2 KiB regions whose records straddle the ring end | `make ring-test` (pointer_wrap), 47 passed at bb8915c |
+| No reset of one domain reaches a register of another without a synchronizer of its clock: 0 of 8,166 registers flagged, self-test on seven good and bad cases | `make reset-check` at f022055 and bb8915c, runs/reset-check.md |
+| Release timing check judges each seed's nextpnr exit status, hold errors in its log, its options, every clock's presence and fmax, and packs only a committed seed that met; 22 hand-written bad and good runs give the required verdicts | `make release-timing-test` at bb8915c |
 | Release frames noise_phases, burst, hot, slice, late and xray equal to the model | `make release-sim` at 88a080b, runs/release-sim.md |
 | 1.1 ms of traffic at 6 Mhit/s on all eight sensors (48 Mhit/s, 51,850 hits): every hit arrives and 10,288 records equal the model | `make release-full` at a241015, runs/full-6mhit.md |
 | Line coverage of rtl/ by the top-level frames: 95.6% of 4,697 lines against 90% | `make release-coverage` at c7771d0, runs/release-checks.md |
 | Four-state run of the whole design in Icarus: no unknown control output after reset | `make release-fourstate` at c7771d0 |
-| Units alone, a third above their clocks: receiver 142.5/145.6/135.2 MHz word clock (f787081), slicer 133.3/128.9 MHz (f69f73f), framer 121.0/120.8/123.5 MHz (347412f), ring clk_sdram 177.8/174.6 MHz (e482be6), host 172.0 MHz (9ef8ddf), control 138.6 MHz ts and 215.3 MHz cluster (7f570bd), record builder 148.9 MHz (df2cc39); the merger and the sweep fall short (known issues 2 and 6) | runs/*-ooc.md, doc/units/*.rst |
+| Units alone, a third above their clocks: receiver 140.1 MHz word clock (bb8915c, seed 1), slicer 133.3/128.9 MHz (f69f73f), framer 121.0/120.8/123.5 MHz (347412f), ring clk_sdram 180.2/176.9 MHz (bb8915c), host 172.0 MHz (9ef8ddf), control 153.0 MHz ts and 192.3 MHz cluster (bb8915c), record builder 148.9 MHz (df2cc39); the merger and the sweep fall short (known issues 2 and 6) | runs/*-ooc.md, doc/units/*.rst |
 | Planted faults: three drawn by tools/faults.py into tests/faults/faults.csv, one in the constraints, each caught | `make faults` |
 | Whole design synthesized with synth_ecp5 and packed in CI | runs/full-design-pnr.md |
 
@@ -117,14 +116,15 @@ The known misses are listed at the end.
    long-held cluster can fill it. The merger waits on one engine while that
    engine walks a span item, and trying the 64 group marks costs 64 cycles
    per joining arrival.
-5. **Other units over their plan figures:** receiver 1,090 logic cells
-   against 800 (f787081), framer and ring 7,123 against 2,000 together
-   (347412f, a24b3f2), control 1,867 against 1,000 with 4,328 flip-flops
-   (7f570bd). The record builder traded 1,148 flip-flops for 227 cells per
+5. **Other units over their plan figures:** receiver 1,119 logic cells
+   against 800 (bb8915c), framer and ring 7,123 against 2,000 together
+   (347412f, a24b3f2; the ring alone is 3,626 at bb8915c), control 1,843
+   against 1,000 with 4,337 flip-flops (bb8915c). The record builder traded 1,148 flip-flops for 227 cells per
    engine (df2cc39).
 6. **Clock margins alone:** the merger reaches 113.3 to 120.4 MHz against
    its 120 MHz aim, the framer 120.8 MHz on seed 2 (under 1% above its aim)
-   and the receiver 135.2 MHz on seed 3 (1.4% above its aim).
+   and the receiver 135.2 MHz on seed 3 (1.4% above its aim) at f787081; at
+   bb8915c only seed 1 was run (140.1 MHz).
 7. **Not built:** dropping hits that straddle a sensor sync, because the
    receivers have no sync input (spec 8.1), resetting the late check when a
    sensor is unmasked, because the slicer has no mask input (spec 4.2), and

@@ -140,3 +140,19 @@ holds in some cycle.
 The run uses no seed other than the default, no hold analysis was looked at,
 and the ODDRX1F primitives are not placed. The full-design placement times
 the unit in place.
+
+## After the reset crossing change
+
+At bb8915c the control unit was placed again alone, because the reset crossing
+change (flush handshakes through synchronizers of each side's own clock)
+touched it. The command is the one above (`tests/ctrl/ooc.sh`), default seed. Figures are nextpnr's
+routed ones.
+
+```
+Info: 	          TRELLIS_FF:    4337/  83640     5%
+Info: 	        TRELLIS_COMB:    1843/  83640     2%
+Info: Max frequency for clock 'clk_cluster': 192.34 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock      'clk_ts': 153.02 MHz (PASS at 53.00 MHz)
+```
+
+Both clocks keep their aims. Hold and other seeds were not run.

@@ -156,3 +156,24 @@ emptying logic and to the counter clears are not in these figures. The Murphi
 models were not changed: the counters, the record FIFO and the staging
 buffer's read of it lie outside both models, and the writer's and reader's
 cycles are as the pipeline model has them.
+
+## After the reset crossing change
+
+At bb8915c the ring buffer was placed again alone, because the reset crossing
+change (flush handshakes through synchronizers of each side's own clock)
+touched it. The command is the one above, seeds 1 and 2. Figures are nextpnr's
+routed ones.
+
+```
+seed 1: TRELLIS_COMB 3626, TRELLIS_FF 1805
+Info: Max frequency for clock 'clk_cluster': 176.40 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock    'clk_host': 175.56 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock   'clk_sdram': 180.18 MHz (PASS at 166.00 MHz)
+seed 2:
+Info: Max frequency for clock 'clk_cluster': 217.58 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock    'clk_host': 155.40 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock   'clk_sdram': 176.87 MHz (PASS at 166.00 MHz)
+2704 endpoints on clk_sdram, 0 over 6.00 ns, in 0 register pairs
+```
+
+Every clock keeps its aim on both seeds. Hold was not checked.

@@ -364,3 +364,18 @@ The second read port removed the stall path at the cost of eight more LUT
 RAM cells. The reduction above returns to one read port, and the strobe now
 holds the sweep without any address decode, so the stall path does not
 return.
+
+## After the reset crossing change
+
+At bb8915c the receiver fabric was placed again alone, because the reset crossing
+change (flush handshakes through synchronizers of each side's own clock)
+touched it. The command is the one above (`tests/rx/ooc.sh 1`), seed 1 only. Figures are nextpnr's
+routed ones.
+
+```
+receiver: 1119 COMB cells (limit 800), 666 flip-flops (limit 700), 3 EBR (limit 3)
+Info: Max frequency for clock 'clk_cluster': 139.08 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock    'clk_word': 140.13 MHz (PASS at 133.32 MHz)
+```
+
+The clocks keep their aims. The fabric grew by 29 cells over f787081, so the script still exits on the 800-cell limit, a listed miss. Seeds 2 and 3 and hold were not run.
