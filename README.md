@@ -80,7 +80,7 @@ The known misses are listed at the end.
 
 | Item | State |
 |---|---|
-| Fit | The design does not fit: 101,490 logic cells (121%) against 83,640 in the CI packing run at f6ea266. Flip-flops (64,628, 77%), EBR (192 of 208) and multipliers (72 of 156) fit (runs/full-design-pnr.md). |
+| Fit | The design does not fit: 101,797 logic cells (122%) against 83,640 in the packing run of the CI dry run at bb8915c. Flip-flops (64,671, 77%), EBR (192 of 208) and multipliers (72 of 156) fit (runs/full-design-pnr.md). |
 | Timing of the whole design, hold, four seeds, bitstream | Not possible until it fits; the release target is written but was not run, and its timing check cannot pass on three clocks that nextpnr does not report (known issue 16). With three and four engines placed, the placer estimates the cluster clock at 61.6 and 50.9 MHz against 90, and neither routing converged (runs/partial-pnr.md, 9d6a2ce). |
 | Full-length runs at 48 Mhit/s, netlist smoke test | No run longer than the 1.1 ms stream exists. The smoke test is built, but at 9d6a2ce its tap check failed before the frame could run (known issue 11). |
 | Later change (per-column rate monitor and hot-column mask) | Not started. |
