@@ -16,7 +16,8 @@ RTL      := $(PACKAGES) $(sort $(wildcard rtl/lib/*.sv)) \
             $(sort $(filter-out $(PACKAGES) rtl/lib/%,$(wildcard rtl/*/*.sv)))
 ECP5_BB  := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: all lint synth pnr pack sim unit model faults ci release release-pnr release-sim release-full release-bit release-timing clean
+.PHONY: all lint synth pnr pack sim unit model faults ci release release-pnr release-sim release-full release-bit release-timing \
+        release-packet-rate release-engine-rate clean
 all: ci
 
 -include flow/*.mk tests/*/*.mk
@@ -175,6 +176,14 @@ release-sim:
 release-full:
 	BUILD_DIR=$(abspath $(BUILD))/tb-full bash tests/top/run_full.sh
 
+# Packet cycle with backlogs in one and both regions, and the rate of one
+# engine when windows exceed a bank
+release-packet-rate:
+	python3 tests/top/run_rates.py packets --build $(abspath $(BUILD))/tb-packets --jobs $(JOBS)
+
+release-engine-rate:
+	python3 tests/top/run_rates.py engine --build $(abspath $(BUILD))/tb-engine --jobs $(JOBS)
+
 # Only the committed seed is packed, and only when it met every check.
 release-bit:
 	rm -f $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
@@ -192,7 +201,8 @@ release-timing:
 # The netlist smoke test builds for about an hour, so it runs beside the rest.
 release: release-pnr
 	python3 tools/run_checks.py --build $(BUILD) --jobs 4 release-timing release-sim release-full \
-	  release-bit model io-timing-check release-coverage release-netlist release-fourstate
+	  release-bit model io-timing-check release-coverage release-netlist release-fourstate \
+	  release-packet-rate release-engine-rate
 
 clean:
 	rm -rf $(BUILD)/*

@@ -722,11 +722,14 @@ Option                Effect
 +ref_ppm_late         new reference offset from the middle of the run
 +stall_on_us,         host stall pattern of the bridge model
 +stall_off_us
++stall_first_us=N     host stall for the first N us of the stimulus
 +errors=N             N corrupted words per sensor, spread over the run
 +resets=LIST          domains reset one at a time through RESET_REQUEST
 +phase_grid=N         bit phases per lane (section 3.2)
 +pll_lock_us          PLL lock time of the models
 +ready_us=N           start-up on the reference checked within N us (section 3.4)
++marker_period=N      MARKER_PERIOD during the stimulus, 64,000 again after it
++packet_log=FILE      time, region and length of every packet at the ring output
 +hits, +windows       output files: tapped hits, windows left out
 +records, +other      output files of the host model
 ====================  ===========================================================
@@ -847,6 +850,18 @@ ref_43mhz       gen_xray                                          reference at 4
 at 6 Mhit/s on all eight sensors and runs it the same way. For a release,
 ``LIST=tests/top/tests_release.txt tests/top/run_ci.sh`` runs the other
 generated cases, one of them with any bit phase on every lane.
+
+``tests/top/run_rates.py`` measures two rates outside CI. ``packets`` stalls
+the bridge for the first 4 ms while markers every 64 ticks fill region 0, with
+or without a sync every 64 ticks that fills region 1 with status records, and
+both go on for 250 us after the stall. It takes the mean start-to-start time
+of the first 13 full packets after the stall, and fails a run below 144 MB/s
+or whose packets do not come from the regions with a backlog. ``engine`` runs
+X-ray streams of about 450 us on sensor 0 at 9 to 11.5 Mhit/s and slice
+shifts 11 to 13, and on all eight sensors at 6 Mhit/s and slice shifts 12 to
+14, and counts the hits dropped at the hit FIFO. A run fails when a check
+other than a dropped hit and its lost word fails, or when hits are dropped at
+6 Mhit/s.
 
 3.7 Results
 -----------

@@ -499,6 +499,7 @@ module tb_top;
 
   tapped_t tapped [$];
   longint  fifo_drops [8];
+  int      fifo_peak [8];
   longint  lost_words [8];
   longint  allowed_losses [8];
   longint  latency_histogram [32];
@@ -590,6 +591,8 @@ module tb_top;
     endfunction
 
     always @(posedge dut.g_rx[s].u_rx.u_core.u_fifo.wr_clk) begin
+      if (tap_open && int'(dut.g_rx[s].u_rx.u_core.u_fifo.wr_level) > fifo_peak[s])
+        fifo_peak[s] = int'(dut.g_rx[s].u_rx.u_core.u_fifo.wr_level);
       if (tap_open && !dut.g_rx[s].u_rx.u_core.u_fifo.wr_rst && dut.g_rx[s].u_rx.u_core.u_fifo.wr_valid) begin
         if (dut.g_rx[s].u_rx.u_core.u_fifo.wr_ready) begin
           tapped_t hit;
@@ -647,6 +650,9 @@ module tb_top;
   longint      since_marker_all = 0;
   longint      since_marker_clusters = 0;
   longint      marker_period_ticks = 64000;
+  int          marker_period = 0;
+  longint      marker_period_changed = -1;
+  int          packet_log = 0;
   record_words_t statuses [$];
   longint      status_times [$];
   longint      epochs_expected [$];
@@ -660,6 +666,8 @@ module tb_top;
       packet_body.delete();
     end else if (dut.pkt_valid && dut.pkt_ready) begin
       if (packet_words_left < 0) begin
+        if (packet_log != 0)
+          $fdisplay(packet_log, "%0.1f %0d %0d", $realtime, dut.pkt_data[27:26], dut.pkt_data[25:16]);
         packet_header     = dut.pkt_data;
         packet_words_left = int'(dut.pkt_data[25:16]);
         packet_body.delete();
@@ -754,7 +762,8 @@ module tb_top;
         marker_after_loss = 1'b0;
         if (w0[29:28] == 2'd0) begin
           check(longint'(time_now) <= board_time() + 1, "periodic marker time ahead of board time");
-          if (last_periodic >= 0) begin
+          // A gap that spans a change of MARKER_PERIOD is not checked
+          if (last_periodic >= 0 && last_periodic >= marker_period_changed) begin
             check(longint'(time_now) >= last_periodic, "periodic marker time went back");
             check(longint'(time_now) - last_periodic <= marker_period_ticks + 64,
                   $sformatf("periodic markers %0d ticks apart", longint'(time_now) - last_periodic));
@@ -1003,6 +1012,7 @@ module tb_top;
   bit     ref_drift = 1'b0;
   int     stall_on_us = 0;
   int     stall_off_us = 0;
+  int     stall_first_us = 0;
   int     errors_per_sensor = 0;
   string  reset_list = "";
   int     seed = 1;
@@ -1040,6 +1050,11 @@ module tb_top;
     write_register(GOOD_TIME, 32'(good_ticks));
     write_register(SYNC_DELAY, PATH_DELAY);
     write_register(SYNC_BOUNDARY, 7);
+    if (marker_period > 0) begin
+      marker_period_changed = board_time();
+      write_register(MARKER_PERIOD, 32'(marker_period));
+      marker_period_ticks = (marker_period < 64) ? 64 : marker_period;
+    end
 
     configure_cluster();
     configure_tables();
@@ -1192,6 +1207,12 @@ module tb_top;
   bit stalls_lifted = 1'b0;
 
   task automatic host_stalls();
+    if (stall_first_us > 0) begin
+      u_bridge.set_stall(1'b1);
+      #(real'(stall_first_us) * 1000.0);
+      u_bridge.set_stall(1'b0);
+      if (packet_log != 0) $fdisplay(packet_log, "# bridge free at %0.1f", $realtime);
+    end
     if (stall_on_us == 0) return;
     while (!stalls_lifted) begin
       #(real'(stall_off_us) * 1000.0);
@@ -1393,6 +1414,12 @@ module tb_top;
     note($sformatf("%0d sequence restarts after sdram resets, %0d marker counts left unchecked after them",
                    sequence_restarts, markers_unchecked));
 
+    begin
+      string text;
+      text = "hits dropped at full FIFOs and peak FIFO level, per sensor:";
+      for (int s = 0; s < 8; s++) text = {text, $sformatf(" %0d/%0d", fifo_drops[s], fifo_peak[s])};
+      note(text);
+    end
     received = tapped.size();
     note($sformatf("%0d hits tapped of %0d sent, %0d lost where allowed, %0d cluster records, %0d markers, %0d status, %0d epoch, %0d packets (%0d repeated)",
                    received, sends_total, allowed_losses.sum(), cluster_records, marker_records, status_records,
@@ -1415,11 +1442,21 @@ module tb_top;
     if ($value$plusargs("ref_ppm_late=%f", ref_ppm_late)) ref_drift = 1'b1;
     void'($value$plusargs("stall_on_us=%d", stall_on_us));
     void'($value$plusargs("stall_off_us=%d", stall_off_us));
+    void'($value$plusargs("stall_first_us=%d", stall_first_us));
     void'($value$plusargs("errors=%d", errors_per_sensor));
     void'($value$plusargs("resets=%s", reset_list));
     void'($value$plusargs("timeout_us=%f", timeout_us));
     void'($value$plusargs("ready_us=%f", ready_us));
     void'($value$plusargs("phase_grid=%d", phase_grid));
+    void'($value$plusargs("marker_period=%d", marker_period));
+    begin
+      string name;
+      if ($value$plusargs("packet_log=%s", name)) begin
+        packet_log = $fopen(name, "w");
+        if (packet_log == 0) $fatal(1, "cannot write %s", name);
+        $fdisplay(packet_log, "# ns region length, one line per packet header at the ring output");
+      end
+    end
     void'($urandom(seed));
 
     read_stimulus();
@@ -1457,6 +1494,14 @@ module tb_top;
     wait (resets_pending == 0);
     stalls_lifted = 1'b1;
     u_bridge.set_stall(1'b0);
+    if (packet_log != 0) $fdisplay(packet_log, "# bridge free at %0.1f", $realtime);
+
+    // Markers return to the reset period, so that the records can fall quiet
+    if (marker_period > 0) begin
+      marker_period_changed = board_time();
+      write_register(MARKER_PERIOD, 32'd64000);
+      marker_period_ticks = 64000;
+    end
 
     // Every slice with a hit closes once the watermark has passed its end.
     // The quiet time must outlast a slice, because records leave the engines
