@@ -670,6 +670,13 @@ Same at 6 Mhit/s                     4,608 / (307 + 50) = 12.9 cycles per hit
 Sort time at link peak               at most 2.69 cycles per hit (slicer
                                      testbench, seeds 1 to 4, f69f73f)
 Hit FIFO fill at link peak           512 / 13.33 Mhit/s = 38.4 us with no reads
+Engine rate at slice shift 12 and    a window just over 1,024 hits leaves a
+above                                short remainder that closes while the
+                                     full bank is sorted and swept, and the
+                                     slicer waits for a bank, so one sensor
+                                     loses hits from about 9.6 Mhit/s,
+                                     none at 6 Mhit/s (engine rate runs,
+                                     8f4ad97)
 Receiver delay, 7 symbols of skew    75 ns + 7 x 25 ns = 250 ns, within the
                                      default D_rx of 256 ns
 Records at four hits per cluster     48 / 4 = 12 M records/s, 144 MB/s
@@ -678,12 +685,14 @@ SDRAM load                           144 MB/s written + 144 MB/s read = 288
                                      MB/s, 58% of raw against 70% assumed
 SDRAM with 256-word bursts           about 94% of raw, 470 MB/s, so the load
                                      is 61% of it
-Packet rate                          2,040 B every 10.53 us = 194 MB/s
-                                     against 144, with the bridge taking a
-                                     word in every host cycle and a backlog
-                                     in region 0 only, and about 190 MB/s
-                                     (10.5 to 10.7 us) with backlogs in
-                                     both regions
+Packet rate                          2,040 B every 10.5 to 10.7 us = 191
+                                     to 194 MB/s with a backlog in region 0
+                                     only or in both regions, and every
+                                     11.2 to 11.5 us = 178 to 182 MB/s
+                                     while 144 MB/s is written, against
+                                     144, with the bridge taking a word in
+                                     every host cycle (packet rate runs,
+                                     8f4ad97)
 Region 0 stall time                  60 MiB / 144 MB/s = 0.44 s
 Bridge bandwidth                     100 MHz x 4 B = 400 MB/s against 144
 Carry at link peak, W = 1.6 us       13.33 Mhit/s x 8.256 us = 110 of 1,024

@@ -188,10 +188,14 @@ The read side also has a packet cycle. The host buffer fills from the read
 FIFO at one word per host cycle and hands a packet to the bridge only when it
 holds the whole packet, so filling takes 511 host cycles (5.11 us) and
 draining another 511 (5.11 us), before the done returns and the next packet is
-formed. With the bridge taking a word in every host cycle and a backlog in
-region 0 only, full packets of 2,040 bytes start 10.53 us apart, which is
-194 MB/s against the 144 MB/s needed. With backlogs in both regions, which take
-turns, they start 10.5 to 10.7 us apart, about 190 MB/s.
+formed. With the bridge taking a word in every host cycle, full packets of
+2,040 bytes start 10.5 to 10.7 us apart on average (191 to 194 MB/s), with a
+backlog in region 0 only or in both regions, which take turns. While
+144 MB/s of records is written as well, they start 11.2 to 11.5 us apart (178
+to 182 MB/s), against the 144 MB/s needed. A refresh or write burst in the
+reader's way lengthens a single packet cycle to at most 14.4 us. The figures
+are means over 13 packets in eight runs of each case (``make
+release-packet-rate`` at 8f4ad97).
 
 4 Regions
 =========

@@ -15,7 +15,7 @@ nextpnr-ecp5 and ecppack.
 | `make unit` | the unit tests alone |
 | `make sim` | the top-level testbench on the CI frames |
 | `make model` | the Murphi models of the ring-buffer protocol (outside CI, 11 to 16 minutes) |
-| `make release` | the full-size runs from committed files: four place-and-route seeds, their summaries and the placement picture, the release frames, the 1 ms run at 6 Mhit/s, line coverage, the netlist smoke test, the four-state run, the interface budgets and the Murphi models |
+| `make release` | the full-size runs from committed files: four place-and-route seeds, their summaries and the placement picture, the release frames, the 1 ms run at 6 Mhit/s, line coverage, the netlist smoke test, the four-state run, the interface budgets, the Murphi models, and the packet rate and engine rate runs |
 | `make release-full` | the 1 ms run at 6 Mhit/s on all eight sensors |
 | `make reset-check` | checks that no reset of one clock domain reaches a register of another without a synchronizer of its clock, after a self-test on its own good and bad cases |
 | `make io-timing-check` | places the pin-facing units and recomputes every interface budget |
@@ -48,7 +48,9 @@ Figures are from the runs named beside them (runs/ and the unit documents).
 A CI dry run of `bash .ci/run` on a clean clone at commit bb8915c gave 24
 passed, 0 failed, and the packing run failed as its known miss, in 14
 minutes 27 seconds; its longest check was the whole-design synthesis, 14.0
-minutes. The commits after bb8915c change only the README and run records.
+minutes. After bb8915c the top-level testbench gained the options of the
+packet rate and engine rate runs (8f4ad97); the other commits change only
+documents and run records.
 The known misses are listed at the end.
 
 ### Met
@@ -65,6 +67,7 @@ The known misses are listed at the end.
 | Every unit at full width for all eight sensors, with unit tests | `make unit` |
 | Top-level testbench on the pins against the reference model, CI frames: mixed_stall (923 records), errors_drift (74), dropped (195), refloss (254), resets (15, outside the reset windows), reset_words (422), ref_41mhz (68) and ref_43mhz (349), all equal to the model | `make sim sim-mixed-stall`, CI dry run at bb8915c |
 | Every PLL's VCO (400 to 800 MHz) and phase detector (3.125 to 400 MHz) inside range at both ends of its input; the timing VCO at 600 MHz, so references of 33.75 to 46.25 MHz lock, and the monitor's tolerance field stores at most 4, so no kept reference takes the VCO out of range; the board starts and runs on a 41 and a 43 MHz reference | doc/clocks.rst section 2, `make clocks-test`, frames ref_41mhz and ref_43mhz, runs/timing-vco.md |
+| Host packet rate 178 to 194 MB/s against 144 MB/s, with the bridge taking a word in every host cycle: 191 to 194 MB/s with a backlog in one or both regions, 178 to 182 MB/s while 144 MB/s is written (23 of 24 runs; the 24th lost hits upstream, known issue 18) | `make release-packet-rate` at 8f4ad97, runs/packet-rate.md |
 | WRITE_POINTER wraps like READ_POINTER in 1 and 2 KiB regions whose records straddle the ring end | `make ring-test` (pointer_wrap), 47 passed at bb8915c |
 | No reset of one domain reaches a register of another without a synchronizer of its clock: 0 of 8,166 registers flagged, self-test on seven good and bad cases | `make reset-check` at f022055 and bb8915c, runs/reset-check.md |
 | Release timing check judges each seed's nextpnr exit status, hold errors in its log, its options, every clock's presence and fmax, and packs only a committed seed that met; 22 hand-written bad and good runs give the required verdicts | `make release-timing-test` at bb8915c |
@@ -99,7 +102,12 @@ The known misses are listed at the end.
    against the 120 MHz aim; 6.8 to 7.2 cycles per swept hit on mixed streams
    against the 5.8 that the link peak allows, so an engine sustains about
    11 Mhit/s rather than the 13.3 Mhit/s link peak (runs/sweep-ooc.md,
-   f83d3e4). Its equivalence table takes two cycles per union step, because
+   f83d3e4). That holds at the default slice shift of 11. At slice shift 12
+   and above a window just over 1,024 hits leaves a short remainder that
+   closes while the full bank is sorted and swept, and the slicer waits for a
+   bank, so one sensor loses hits from about 9.6 Mhit/s. Eight sensors at
+   6 Mhit/s lost none at slice shifts 12 to 14 (runs/engine-rate.md,
+   8f4ad97). Its equivalence table takes two cycles per union step, because
    the parents are registered out of block RAM before the compare, so the
    table does not read, merge and write back in one 90 MHz cycle as the
    requirements ask. Two area rounds cut the logic by 12%, and halving it
@@ -177,3 +185,10 @@ The known misses are listed at the end.
     is left as strict as the requirements ask.
 17. **`make sim` runs four frames at a time** on any machine (JOBS=4 in the
     Makefile); with nine frames a CI run on fewer than four cores is slower.
+18. **Hits lost in a mixed stream at 6 Mhit/s.** In one of the eight mixed
+    streams of the packet rate runs (packets_load_1), sensor 1, sending 6.8
+    Mhit/s with a hot pixel on column 255, dropped 96 hits at a full hit FIFO
+    with the bridge stalled for the first 350 us and 105 without the stall
+    (8f4ad97, runs/packet-rate.md). The cause has not been traced; the hot
+    pixel on an inner edge points at the merger and slicer limits of known
+    issues 3 and 4. `release-packet-rate` is a known miss for this reason.
