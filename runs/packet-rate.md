@@ -59,3 +59,16 @@ dropped 96 hits at a full hit FIFO. Run again without the stall it dropped
 105, so the stall is not the cause. The cause has not been traced, and the
 miss is README known issue 18. Both regions under a 144 MB/s write load were
 not run, nor was a bridge chip that stalls during the measurement.
+
+## Failure check
+
+Run once more with the bridge also stalled for 5 us of every 10 after the
+first stall (the options added through a wrapper of the script that was not
+kept), packets_markers_4 gave 20.0 us per packet and failed as it must:
+
+```
+'error': '102.0 MB/s is below 144.0 MB/s', 'mean_us': 20.0
+```
+
+The engine rate runs fail on drops only in the eight-sensor cases, and none
+dropped. The same check of the testbench failed packets_load_1 above.
