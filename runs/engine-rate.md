@@ -63,3 +63,16 @@ requirements ask for lost nothing at slice shifts 12 to 14.
 
 Slice shifts above 14, single sensors at slice shift 14, and streams other
 than X-ray photons were not run. The eight-sensor cases ran two seeds each.
+
+## Failure check
+
+The eight-sensor case run once at 11.5 Mhit/s and slice shift 12 (through a
+wrapper of the script that was not kept) sent 10.98 Mhit/s per sensor,
+dropped 4,627 hits with every hit FIFO full at some point, and failed:
+
+```
+'error': '9255 checks failed with 4627 drops, see engine_k12_s8_11p5_1.log'
+```
+
+One failed check was neither a drop nor its lost word. Which one is not
+known, because the testbench prints only its first 200 failures.
