@@ -854,7 +854,9 @@ generated cases, one of them with any bit phase on every lane.
 ``tests/top/run_rates.py`` measures two rates outside CI. ``packets`` stalls
 the bridge for the first 4 ms while markers every 64 ticks fill region 0, with
 or without a sync every 64 ticks that fills region 1 with status records, and
-both go on for 250 us after the stall. It takes the mean start-to-start time
+both go on for 250 us after the stall. A third case stalls it for the first
+350 us of a 600 us mixed stream at 6 Mhit/s on all eight sensors, so that
+144 MB/s is written while the packets are measured. It takes the mean start-to-start time
 of the first 13 full packets after the stall, and fails a run below 144 MB/s
 or whose packets do not come from the regions with a backlog. ``engine`` runs
 X-ray streams of about 450 us on sensor 0 at 9 to 11.5 Mhit/s and slice

@@ -194,8 +194,8 @@ backlog in region 0 only or in both regions, which take turns. While
 144 MB/s of records is written as well, they start 11.2 to 11.5 us apart (178
 to 182 MB/s), against the 144 MB/s needed. A refresh or write burst in the
 reader's way lengthens a single packet cycle to at most 14.4 us. The figures
-are means over 13 packets in eight runs of each case (``make
-release-packet-rate`` at 8f4ad97).
+are means over 13 packets in eight runs of each case, seven under load
+(``make release-packet-rate`` at 8f4ad97).
 
 4 Regions
 =========
