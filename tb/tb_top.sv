@@ -1494,7 +1494,6 @@ module tb_top;
     wait (resets_pending == 0);
     stalls_lifted = 1'b1;
     u_bridge.set_stall(1'b0);
-    if (packet_log != 0) $fdisplay(packet_log, "# bridge free at %0.1f", $realtime);
 
     // Markers return to the reset period, so that the records can fall quiet
     if (marker_period > 0) begin

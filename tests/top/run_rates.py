@@ -23,18 +23,18 @@ SETTINGS = "set W 64\nset L_MAX 4096\nset D_RX 164\nset SLICE_SHIFT {shift}\n"
 # and cluster clocks differ between runs.
 PACKET_STALL_US = 4000
 PACKET_END = 170_000
-
-# Under load: a mixed stream at 6 Mhit/s on all eight sensors, 144 MB/s of
-# records, fills region 0 while the bridge is stalled for the first 350 us
-# and goes on for 250 us after it
-LOAD_STALL_US = 350
-LOAD_DURATION = 24_000
 PACKET_SYNC_STEP = 64
 PACKET_INTERVALS = 13
 PACKET_BYTES = 2040
 REQUIRED_MB_S = 144.0
 OSC_PPM = [-45, -30, -15, 0, 10, 20, 35, 45]
 MODES = {"markers": "region 0", "both": "regions 0 and 1", "load": "region 0, 144 MB/s written"}
+
+# Under load: a mixed stream at 6 Mhit/s on all eight sensors, 144 MB/s of
+# records, fills region 0 while the bridge is stalled for the first 350 us
+# and goes on for 250 us after it
+LOAD_STALL_US = 350
+LOAD_DURATION = 24_000
 
 # Engine rate: X-ray photons of 1 to 6 hits on sensor 0 alone for about 450 us,
 # or on all eight sensors at the 6 Mhit/s of the requirements
@@ -59,6 +59,14 @@ def build(build_dir):
     script = (f'root="{ROOT}"; build="{build_dir}"; source "{ROOT}/tests/top/build.sh"; '
               'build_testbench && build_generator')
     return subprocess.run(["bash", "-c", script]).returncode == 0
+
+
+# Writes base.stim and returns the sent rate per sensor, or None on a failure
+def generate(build_dir, base, options):
+    generator = subprocess.run([str(build_dir / "model" / "wf_stream_gen"), f"+seed={base.name}",
+                                f"+out={base}"] + options, capture_output=True, text=True)
+    sent = re.search(r"sent rate per sensor ([\d.]+) Mhit/s mean", generator.stdout)
+    return float(sent.group(1)) if generator.returncode == 0 and sent else None
 
 
 def run_bench(build_dir, name, stimulus, options):
@@ -90,11 +98,8 @@ def packet_run(build_dir, mode, index):
                "+timeout_us=12000"]
     result = {"name": name, "mode": mode, "osc_ppm": OSC_PPM[index], "error": None}
     if mode == "load":
-        generator = subprocess.run(
-            [str(build_dir / "model" / "wf_stream_gen"), "+kind=mixed", f"+seed={name}", "+sensors=8",
-             "+rate=6000000", f"+duration={LOAD_DURATION}", f"+out={stimulus.with_suffix('')}"],
-            capture_output=True, text=True)
-        if generator.returncode != 0:
+        if generate(build_dir, stimulus.with_suffix(""),
+                    ["+kind=mixed", "+sensors=8", "+rate=6000000", f"+duration={LOAD_DURATION}"]) is None:
             result["error"] = "stream generator failed"
             return result
         options.append(f"+stall_first_us={LOAD_STALL_US}")
@@ -174,16 +179,13 @@ def packets(build_dir, jobs):
 def engine_run(build_dir, shift, sensors, rate, seed):
     name = f"engine_k{shift}_s{sensors}_{rate:.1f}_{seed}".replace(".", "p")
     base = build_dir / "rates" / name
-    generator = subprocess.run(
-        [str(build_dir / "model" / "wf_stream_gen"), "+kind=xray", f"+seed={name}", f"+sensors={sensors}",
-         f"+rate={rate * 1e6:.0f}", f"+slice_shift={shift}", "+w=64", "+l_max=4096",
-         f"+duration={ENGINE_DURATION}", f"+out={base}"], capture_output=True, text=True)
     result = {"case": (shift, sensors, rate), "name": name, "error": None}
-    sent = re.search(r"sent rate per sensor ([\d.]+) Mhit/s mean", generator.stdout)
-    if generator.returncode != 0 or sent is None:
+    result["sent"] = generate(build_dir, base,
+                              ["+kind=xray", f"+sensors={sensors}", f"+rate={rate * 1e6:.0f}",
+                               f"+slice_shift={shift}", "+w=64", "+l_max=4096", f"+duration={ENGINE_DURATION}"])
+    if result["sent"] is None:
         result["error"] = "stream generator failed"
         return result
-    result["sent"] = float(sent.group(1))
     text = run_bench(build_dir, name, f"{base}.stim", [f"+seed={seed}"])
     counts = bench_result(text)
     drops = re.search(r"hits dropped at full FIFOs and peak FIFO level, per sensor:((?: \d+/\d+){8})", text)
