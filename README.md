@@ -47,8 +47,11 @@ known miss with its reason; each one is also in the known-issues list below.
 Figures are from the runs named beside them (runs/ and the unit documents).
 A CI dry run of `bash .ci/run` on a clean clone at commit 82a8d2b gave 24
 passed, 0 failed, and the packing run failed as its known miss, in about 8
-minutes; its longest check was the whole-design synthesis, 7.9 minutes. The
-commits after 82a8d2b change only the README and run records.
+minutes; its longest check was the whole-design synthesis, 7.9 minutes.
+After 82a8d2b, 1a7258d tidied the rate run script and dropped an unread log line
+of the testbench (`make sim` 9 passed, and three rate runs gave their
+recorded figures again); the other commits change only documents and run
+records.
 The known misses are listed at the end.
 
 ### Met
