@@ -45,13 +45,11 @@ known miss with its reason; each one is also in the known-issues list below.
 ## Status
 
 Figures are from the runs named beside them (runs/ and the unit documents).
-A CI dry run of `bash .ci/run` on a clean clone at commit 82a8d2b gave 24
-passed, 0 failed, and the packing run failed as its known miss, in about 8
-minutes; its longest check was the whole-design synthesis, 7.9 minutes.
-After 82a8d2b, 1a7258d tidied the rate run script and dropped an unread log line
-of the testbench (`make sim` 9 passed, and three rate runs gave their
-recorded figures again); the other commits change only documents and run
-records.
+A CI dry run of `bash .ci/run` on a clean clone at commit af2b960 gave 24
+passed, 0 failed, and the packing run failed as its known miss, in 7
+minutes 49 seconds (an earlier one at 82a8d2b took about 8 minutes; its
+longest check was the whole-design synthesis, 7.9 minutes). The commits
+after af2b960 change only the README.
 The known misses are listed at the end.
 
 ### Met
@@ -66,7 +64,7 @@ The known misses are listed at the end.
 | Bit-exact reference model and stream generator with 38 cases, agreeing with an independent Python model | `make model-cases` |
 | A directed test for R1 to R12 and S1 to S5, each seen to fail with the plan's flaw put back | `make review-test`, doc/design_review.rst |
 | Every unit at full width for all eight sensors, with unit tests | `make unit` |
-| Top-level testbench on the pins against the reference model, CI frames: mixed_stall (923 records), errors_drift (74), dropped (195), refloss (254), resets (15, outside the reset windows), reset_words (422), ref_41mhz (68) and ref_43mhz (349), all equal to the model | `make sim sim-mixed-stall`, CI dry runs at bb8915c and 82a8d2b |
+| Top-level testbench on the pins against the reference model, CI frames: mixed_stall (923 records), errors_drift (74), dropped (195), refloss (254), resets (15, outside the reset windows), reset_words (422), ref_41mhz (68) and ref_43mhz (349), all equal to the model | `make sim sim-mixed-stall`, CI dry runs at bb8915c, 82a8d2b and af2b960 |
 | Every PLL's VCO (400 to 800 MHz) and phase detector (3.125 to 400 MHz) inside range at both ends of its input; the timing VCO at 600 MHz, so references of 33.75 to 46.25 MHz lock, and the monitor's tolerance field stores at most 4, so no kept reference takes the VCO out of range; the board starts and runs on a 41 and a 43 MHz reference | doc/clocks.rst section 2, `make clocks-test`, frames ref_41mhz and ref_43mhz, runs/timing-vco.md |
 | Host packet rate 178 to 194 MB/s against 144 MB/s, with the bridge taking a word in every host cycle: 191 to 194 MB/s with a backlog in one or both regions, 178 to 182 MB/s while 144 MB/s is written (23 of 24 runs; the 24th lost hits upstream, known issue 18) | `make release-packet-rate` at 8f4ad97, runs/packet-rate.md |
 | WRITE_POINTER wraps like READ_POINTER in 1 and 2 KiB regions whose records straddle the ring end | `make ring-test` (pointer_wrap), 47 passed at bb8915c |
